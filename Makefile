@@ -1,6 +1,8 @@
 ROOT := $(abspath .)
 BUILD ?= build/gather
 NUM_CORES ?= 4
+# The detailed router takes most of a build; it gets more threads.
+ROUTE_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
@@ -75,7 +77,7 @@ place: floorplan
 # CLOCK TREE: tree, macro clock pins on the register tree, setup and hold repair
 cts: place
 	@$(STAGE) cts --stamp $(STAMPS)/cts \
-		--input $(STAMPS)/place $(addprefix --input ,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl constraints/func.sdc $(FLOW_SETTINGS)) \
+		--input $(STAMPS)/place $(addprefix --input ,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl flow/scan_order.tcl constraints/func.sdc $(FLOW_SETTINGS)) \
 		--output $(RESULTS)/4_cts.odb \
 		-- "$(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
 		    cp $(RESULTS)/4_cts.odb $(ABS_BUILD)/cts.odb"
@@ -92,7 +94,7 @@ route: grt
 	@$(STAGE) route --stamp $(STAMPS)/route \
 		--input $(STAMPS)/grt $(addprefix --input ,$(FLOW_SETTINGS)) \
 		--output $(RESULTS)/5_route.odb \
-		-- "$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+		-- "$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
 final: route

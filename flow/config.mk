@@ -122,6 +122,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
-# The router's later iterations each clear a few markers at this size, and
-# the pass is bounded so that a full build ends within a working session.
-export DETAILED_ROUTE_END_ITERATION = 20
+# In r04 the router's first pass took 42 minutes on 8 threads and its
+# second was on course for as long. The pass is bounded so that a full build
+# ends within a working session; what it leaves stands in the DRC report.
+export DETAILED_ROUTE_END_ITERATION = 6

@@ -244,6 +244,7 @@ estimate_parasitics -placement
 puts [format "cts: after the chain, mean clock arrival %.1f ps at clk, %.1f ps at aclk" \
     [cts_mean_arrival $crossing_clk_pins] [cts_mean_arrival [all_registers -clock aclk -clock_pins]]]
 
+source $::env(GATHER_ROOT)/flow/scan_enable_tree.tcl
 source $::env(GATHER_ROOT)/flow/scan_order.tcl
 estimate_parasitics -placement
 

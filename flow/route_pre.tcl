@@ -1,9 +1,13 @@
-# SCAN ENABLE
-# scan_en reaches over 15,000 pins and is held by case analysis in the
-# functional mode, so repair never buffers it. Buffering it here with repair
-# placed 4,688 buffers in clumps beside the clock gates, and global routing
-# overflowed there by up to 390 in single gcells, so it is left unbuffered
-# in this pass and its shift-mode slew stands as a miss.
+# LAYER ADJUSTMENTS
+# In r04, global routing used M2 to 48% and M3 to 56%, but M6 and M7 to 10%
+# and 6%, and the detailed router's first pass left 47,538 violations, three
+# quarters of them on M2 and M3. The lower layers lose more of their
+# capacity here and the upper ones less than the platform's flat 0.25, so
+# that long wires climb.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # CLOCK TRUNK LAYERS
 # The global router gives its clock layer range only to clock nets that drive
