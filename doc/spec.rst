@@ -15,6 +15,10 @@ listed in the interface document (Gather unit interface). This document gives
 the function, the units, the clocking, the floorplan and the sizes behind
 them.
 
+The RTL is frozen at commit ``e04fc4e``. From there on, a change to the
+logic goes in as an ECO on the routed database, with its RTL as a patch, so
+that the frozen RTL and scripts still rebuild the same database.
+
 Normal operation
 ----------------
 
@@ -439,7 +443,20 @@ Floorplan
 ---------
 
 The outline is a rectangle of width to height 2:3 at 52% starting
-utilization, fixed at RTL freeze from the frozen netlist. The request side
+utilization, fixed at RTL freeze (commit ``e04fc4e``) from that netlist. We
+derived it as follows:
+
+- the synthesized netlist holds 13,481.8 um2 of cells, before scan swap and
+  repair, and the 11 macros take 3,990.5 um2;
+- at 52% the core needs (13,481.8 + 3,990.5) / 0.52 = 33,600.6 um2;
+- the core lies four rows (1.08 um) inside the die on every side, and the
+  die's sides are whole 0.27 um steps, so the die is 2 x 281 by 3 x 281
+  steps, 151.74 x 227.61 um;
+- the core is then 149.58 x 225.45 um (33,723 um2), and the starting
+  utilization is 51.8%.
+
+The floorplan generator holds this outline and still reports the one that
+the current netlist asks for. The request side
 (front end, index unit, lanes, coalescer, tracker issue) takes the south half
 and the response side (capture, queue, crossbar, assembly, return) the north
 half, with the boundary set from the unit areas of the synthesized netlist.

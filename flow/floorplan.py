@@ -16,6 +16,9 @@ ASPECT = 1.5               # height over width
 UTILIZATION = 0.52         # cells and macros over the core
 MARGIN = 1.08              # die edge to core edge, four rows
 STEP = 0.27                # outline unit: keeps both sides on the site and row grid
+# Fixed at RTL freeze (commit e04fc4e). The outline that the netlist asks for
+# is still derived and reported beside it.
+FROZEN_DIE_UM = (151.74, 227.61)
 
 # UNITS BY HALF
 SOUTH_UNITS = {"gather_front", "gather_index", "gather_lane", "gather_coalescer", "gather_csr", "gather_reset_sync"}
@@ -116,8 +119,9 @@ class Floorplan:
         a, b, c = ASPECT, -2 * MARGIN * (1 + ASPECT), 4 * MARGIN ** 2 - core_needed
         width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
         unit = snap(width / 2)
-        self.die = (0.0, 0.0, 2 * unit, 3 * unit)
-        self.core = (MARGIN, MARGIN, 2 * unit - MARGIN, 3 * unit - MARGIN)
+        derived = (2 * unit, 3 * unit)
+        self.die = (0.0, 0.0) + FROZEN_DIE_UM
+        self.core = (MARGIN, MARGIN, FROZEN_DIE_UM[0] - MARGIN, FROZEN_DIE_UM[1] - MARGIN)
         core_width = self.core[2] - self.core[0]
         core_height = self.core[3] - self.core[1]
         south_share = halves["south"] / (halves["south"] + halves["north"])
@@ -125,6 +129,7 @@ class Floorplan:
         self.report.update({
             "cell_area_um2": round(cells, 1), "macro_area_um2": round(macros, 1),
             "die_um": [round(v, 3) for v in self.die], "core_um": [round(v, 3) for v in self.core],
+            "derived_die_um": [round(v, 3) for v in derived],
             "utilization": round((cells + macros) / (core_width * core_height), 4),
             "south_area_um2": round(halves["south"], 1), "north_area_um2": round(halves["north"], 1),
             "boundary_y_um": round(self.boundary, 3),
