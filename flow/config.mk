@@ -94,9 +94,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The tree is built, the macro clock pins join it, and the SDC is read again
 # with the tree in place before setup and hold repair (flow/cts_post.tcl).
 # The tree builder would give the clock gates' pins the latency of their
-# gated trees and delay the ungated registers to match, which spread the
-# registers over 380 ps. Without that, they spread over 230 ps, and hold and
-# setup misses both fell, at the cost of tighter enable paths.
+# gated trees and delay the ungated registers to match. With the clock gates
+# cloned (flow/cts_pre.tcl) that balanced every register to within 35 ps,
+# but at 500 ps of insertion, and the enables then missed setup by up to
+# 82 ps against the gates' early clocks (r06). Without it, the gated
+# registers come about 90 ps after the ungated ones, and setup and hold
+# misses were both fewer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
     -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
