@@ -1,6 +1,8 @@
 include = "signoff/gather.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
+# About 115,000 placed cells: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/gather/results/asap7/gather/base/1_2_yosys.v"
