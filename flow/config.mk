@@ -11,8 +11,9 @@ KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # SIGN-OFF VARIABLES
 # The SDC reads the corner's role as sign-off passes it. The flow times both
-# corners in one session, so it gives the slow role: late derates then also
-# apply at the fast corner, which makes hold repair pessimistic there.
+# corners in one session, so it gives the slow role, and late derates then
+# also apply at the fast corner. Hold repair switches to the fast role for
+# that reason (flow/cts_post.tcl).
 export SIGNOFF_MODE = func
 export SIGNOFF_CORNER = SS
 export SIGNOFF_ROLE = slow
@@ -72,7 +73,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired under the fast role's derates (flow/cts_post.tcl). A
+# margin of 20 ps there took 10,000 buffers for endpoints already met, and
+# 5 ps took 1,027 (r06).
+export HOLD_SLACK_MARGIN = 5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -104,10 +108,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
     -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold repair waits for the scan chains to be ordered by clock arrival. In
-# placement order, links between gated and ungated flops missed hold by up to
-# 180 ps at FF, and repair placed 15,500 buffers without converging.
-export GATHER_HOLD_REPAIR = 0
+# Hold is repaired after the tree, once the chains are ordered by clock
+# arrival and the clock gates cloned (r04, r06).
+export GATHER_HOLD_REPAIR = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 

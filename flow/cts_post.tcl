@@ -259,7 +259,50 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # early clocks leave misses that sizing can't remove.
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 300 -verbose
 if {$::env(GATHER_HOLD_REPAIR)} {
+    # SCAN INPUT BUFFERS
+    # Each chain now starts at its latest register, straight from its
+    # scan_in port, and repair left those nets as they were (scan_in[15]
+    # stayed at -164 ps through 10,000 rounds). A buffer at each port gives
+    # it a net that it can pad.
+    foreach port [$block getBTerms] {
+        if {![string match scan_in* [$port getName]]} {
+            continue
+        }
+        set port_net [$port getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
+        set net [odb::dbNet_create $block "[$port getName]_buffered"]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    }
+    global_connect
+    detailed_placement -max_displacement 45
+
+    # HOLD REPAIR
+    # The flow times both corners in one session, with one set of derates.
+    # Under the slow role's, FF saw 13,855 hold endpoints against 830 under
+    # its own, and repair placed 10,000 buffers without converging. Hold is
+    # repaired under the fast role's derates, which are exact at FF and
+    # about 25 ps short of SS aged on the clock's uncommon path, which the
+    # hold margin covers. The kit's delay cells (HB*xp67) are freed for it.
+    set ::SIGNOFF_ROLE fast
+    read_sdc $::env(GATHER_SDC)
+    set_propagated_clock [all_clocks]
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    estimate_parasitics -placement
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    set ::SIGNOFF_ROLE slow
+    read_sdc $::env(GATHER_SDC)
+    set_propagated_clock [all_clocks]
 }
 detailed_placement
 check_placement -verbose
