@@ -85,9 +85,43 @@ mean register arrival while the gated registers come later. Those paths
 are short, so hold repair can pad them. In r05, by contrast, register to
 register hold misses were 2,225 at FF, worst -149.9 ps.
 
+Hold repair on trial A
+----------------------
+
+Three repairs were run on trial A's tree, each from the start of the stage:
+
+- Under the slow role's derates, which the flow's one session applies at
+  both corners, repair saw 13,855 endpoints and stood at -163.7 ps on the
+  ``aclk`` synchronizer's scan input after 10,000 buffers. It was stopped.
+- Under the fast role's derates, with the kit's HB delay cells freed, a
+  buffer at each ``scan_in`` port and a margin of 20 ps: TNS fell from
+  -21.0 ns to -72 ps within 972 buffers, and the next 9,000 buffers went
+  to endpoints inside the margin. It was stopped.
+- The same with a margin of 5 ps (adopted): 1,027 hold buffers, and the
+  flow's own figures ended at +2.0 ps and no TNS.
+
+``flow/report_endpoints.tcl`` on that database, one corner at a time as
+sign-off times it:
+
+.. code-block:: text
+
+   hold misses, func at FF: 219 endpoints
+     port -> D                               175  worst   -20.3 ps
+     register -> D                            17  worst    -3.2 ps
+     register -> raddr_in[*]                   8  worst   -18.5 ps
+   hold misses, func at SS: 15 endpoints
+     port -> D                                12  worst    -5.6 ps
+     scan_in port -> SI                        2  worst   -10.8 ps
+   setup misses, func at SS: 1603 endpoints
+     register -> D                          1314  worst   -64.2 ps
+     register -> ENA                          66  worst   -65.0 ps
+     register -> wdata_in[*]                 176  worst   -61.0 ps
+
+The flow's figure and these differ because the flow's session holds both
+corners, and the port budgets then come from a mean arrival over both. The
+ports' hold misses at FF are left for the next pass.
+
 Not run
 -------
 
-Global and detailed routing, hold repair, and the sign-off checks on
-either trial. A trial of A with hold repair was started and stopped to
-leave memory for the r05 detailed route.
+Global and detailed routing, and the sign-off checks, on every trial.
