@@ -117,9 +117,9 @@ sign-off times it:
      register -> ENA                          66  worst   -65.0 ps
      register -> wdata_in[*]                 176  worst   -61.0 ps
 
-The flow's figure and these differ because the flow's session holds both
-corners, and the port budgets then come from a mean arrival over both. The
-ports' hold misses at FF are left for the next pass.
+The difference from the flow's own figure was not traced. The flow's
+session holds both corners, so its port budgets may come from a mean
+arrival over both. The ports' hold misses at FF are left for the next pass.
 
 Not run
 -------
