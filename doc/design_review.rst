@@ -92,7 +92,9 @@ Findings of the first review
      - ``+test=latency`` with one four-beat run (pass, within 9 cycles).
        After the clock tree (r04, SS aged) the worst setup paths of the
        design end at the bank ``wdata_in`` pins, -97.3 ps with the banks
-       clocked 68 ps early; the banks now aim at the register mean. Open.
+       clocked 68 ps early; the banks now aim at the register mean. r06
+       after the tree with cloned clock gates: 176 ``wdata_in`` endpoints
+       miss, worst -61.0 ps. Open.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -102,9 +104,11 @@ Findings of the first review
        registers.
      - r04: the global route after the tree ends with no overflow, and the
        bank channel shows none (the congestion of the first attempt was
-       beside the clock gates). Hold repair is withheld in r04, so the
-       hold-buffer count is open; a trial with repair placed 13,000 buffers
-       and stalled.
+       beside the clock gates). Hold repair is withheld in r04; a trial
+       with repair placed 13,000 buffers and stalled. r06: with the clock
+       gates cloned and hold repaired under the fast role's derates, the
+       tree takes 1,027 hold buffers. Its global route and the channel's
+       density after it are not run yet. Open.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
