@@ -51,6 +51,25 @@ name = "fakeregfile_64x64"
 lib = { slow = "build/longlife/lib/fakeregfile_64x64.lib", typical = "build/longlife/lib/fakeregfile_64x64.lib", fast = "build/longlife/lib/fakeregfile_64x64.lib" }
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# The unit answers OKAY (2'b00) or SLVERR (2'b10) only.
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# Each reset input enters a two-flop synchronizer of its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage_first"]
+reason = "asynchronous clk-domain reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_aclk_reset_sync.stage_first"]
+reason = "asynchronous aclk-domain reset into its two-flop synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
