@@ -111,8 +111,12 @@ foreach net [$block getNets] {
 # WIRE SEGMENTS
 # Each path of a wire starts a run of points on one layer, and a via moves the
 # path to its other layer. Virtual wires and patch rectangles carry no length.
+# One decoder serves every wire: deleting one per wire crashed OpenROAD
+# (double free) on the r05 database.
+set wire_decoder [odb::dbWireDecoder]
 proc wire_segments {wire} {
-    set decoder [odb::dbWireDecoder]
+    global wire_decoder
+    set decoder $wire_decoder
     $decoder begin $wire
     set segments {}
     set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
@@ -142,7 +146,6 @@ proc wire_segments {wire} {
             error "wire opcode $op not understood"
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $segments
 }
 

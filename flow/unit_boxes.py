@@ -30,7 +30,7 @@ for inst in block.getInsts():
     if master.isBlock():
         lines.append(row("macro", master.getName(), inst.getBBox()))
         continue
-    if master.getName().startswith("TAPCELL"):
+    if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     top = inst.getName().split("/")[0].replace("\\", "")
     lines.append(row("cell", units.get(top, "top level"), inst.getBBox()))
