@@ -246,6 +246,50 @@ puts [format "cts: after the chain, mean clock arrival %.1f ps at clk, %.1f ps a
 
 source $::env(GATHER_ROOT)/flow/scan_enable_tree.tcl
 source $::env(GATHER_ROOT)/flow/scan_order.tcl
+
+# SCAN PORT BUFFERS
+# The chains' ports come after the flow's port buffering. A buffer at each
+# one keeps the port off the logic, and gives hold repair a net that it can
+# pad (in a trial without them, scan_in[15] stayed at -164 ps through
+# 10,000 rounds).
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+        continue
+    }
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set net [odb::dbNet_create $block "${name}_buffered"]
+    if {[string match scan_in* $name]} {
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        $port disconnect
+        $port connect $net
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement -max_displacement 45
+estimate_parasitics -placement
+
+# SLEW AND LOAD REPAIR
+# Re-stitching puts each register's next chain link where its clock
+# arrival falls, often far from it, on the same net as its logic loads. In
+# r05, which had no repair here, 5,767 pins missed the 100 ps slew limit at
+# SS, up to 669 ps.
+repair_design -verbose
+detailed_placement
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
@@ -259,33 +303,6 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # early clocks leave misses that sizing can't remove.
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 300 -verbose
 if {$::env(GATHER_HOLD_REPAIR)} {
-    # SCAN INPUT BUFFERS
-    # Each chain now starts at its latest register, straight from its
-    # scan_in port, and repair left those nets as they were (scan_in[15]
-    # stayed at -164 ps through 10,000 rounds). A buffer at each port gives
-    # it a net that it can pad.
-    foreach port [$block getBTerms] {
-        if {![string match scan_in* [$port getName]]} {
-            continue
-        }
-        set port_net [$port getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
-        set net [odb::dbNet_create $block "[$port getName]_buffered"]
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        set box [[lindex [$port getBPins] 0] getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    }
-    global_connect
-    detailed_placement -max_displacement 45
-
     # HOLD REPAIR
     # The flow times both corners in one session, with one set of derates.
     # Under the slow role's, FF saw 13,855 hold endpoints against 830 under

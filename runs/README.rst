@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. WNS and TNS are setup slack at SS aged in
 the functional mode, hold is the worst hold slack at the same corner, all
 with placement parasitics unless the stage says otherwise. From the clock
-tree on, clocks are propagated and hold is not repaired yet. Overflow and DRC
+tree on, clocks are propagated. Overflow and DRC
 count are given once the run reaches global and detailed routing. Area is
 the placed standard-cell area without macros.
 
@@ -15,6 +15,16 @@ r01   b2dcf93   4          placement   -625.9       -1073.4   -59.7     --    --
 r02   580275c   3          placement   -162.4       -14.6     -59.0     --    --            14,725
 r03   e04fc4e   3          placement   +3.8         0.0       -58.6     --    --            15,286
 r04   cb9bf15   3          global rt.  -102.5       -25.3     -207.5    0     --            --
+r05   913083d   3          sign-off    -77.6        -9.4      -198.0    0     0 router      16,042
+r06   d2dfe57   3          clock tree  -65.0        -41.4     -10.8     --    --            --
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
-Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``, ``r04_clock_tree.rst``.
+r05's slack is sign-off's, on extracted parasitics, without hold repair.
+r06 is trial A of the clock gate clones with hold repair, placement
+parasitics, from ``flow/report_endpoints.tcl``.
+
+``signoff.csv`` is written by ``signoff run signoff/gather.toml --record``
+(r05).
+
+Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``, ``r04_clock_tree.rst``,
+``r05_first_signoff.rst``, ``r06_clock_gate_clones.rst``.

@@ -128,4 +128,28 @@ every path through a macro) are estimates.
 The project's own checks
 ------------------------
 
-See the table at the end of this record.
+Each ran its self-test on a damaged input first, and each self-test failed
+as it should.
+
+=====================  =======  ==================================================
+check                  result   figure
+=====================  =======  ==================================================
+scan shift             pass     16 chains, 14,915 flops, patterns seen at the
+                                expected length (Icarus, 75 s)
+four-state reset       pass     no control output unknown after reset; 375
+                                clock gates sampled open
+clock slew             fail     157 pins over 50 ps at SS and 41 at FF, worst
+                                143.0 ps (u_assembly/u_slot[21] register)
+trunk layers           fail     257 trunk runs off M6 and M7, up to 27 um on M5
+aged slack             fail     setup -77.6 ps and hold -200.4 ps at SS aged,
+                                hold -135.3 ps at FF fresh; crossing hold
+                                aclk to clk -14.2 ps at FF, early end
+SLVT share, outline    pass     19.5% of cells and 16.3% of area; die 151.74 x
+and utilization                 227.61 um; starting utilization 51.8%
+=====================  =======  ==================================================
+
+The trunk check crashed at first (a double free in OpenROAD while it freed
+a wire decoder for each net), and passed its self-test and ran once the
+script kept one decoder. The clock slew check reads the flow's SPEF and
+finds 157 pins over at SS, where sign-off's own extraction finds none at
+SS and 8 at TT. That difference was not traced.
