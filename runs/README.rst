@@ -16,12 +16,12 @@ r02   580275c   3          placement   -162.4       -14.6     -59.0     --    --
 r03   e04fc4e   3          placement   +3.8         0.0       -58.6     --    --            15,286
 r04   cb9bf15   3          global rt.  -102.5       -25.3     -207.5    0     --            --
 r05   913083d   3          sign-off    -77.6        -9.4      -198.0    0     0 router      16,042
-r06   d2dfe57   3          clock tree  -65.0        -41.4     -10.8     --    --            --
+r06   64fff90   3          global rt.  -75.8        -19.1     +7.6      0     --            --
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
-r06 is trial A of the clock gate clones with hold repair, placement
-parasitics, from ``flow/report_endpoints.tcl``.
+r06 is the adopted trial (clock gate clones, hold repair, scan port
+buffers and slew repair) at global route, from ``flow/report_endpoints.tcl``.
 
 ``signoff.csv`` is written by ``signoff run signoff/gather.toml --record``
 (r05).

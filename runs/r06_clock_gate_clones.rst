@@ -121,7 +121,39 @@ The difference from the flow's own figure was not traced. The flow's
 session holds both corners, so its port budgets may come from a mean
 arrival over both. The ports' hold misses at FF are left for the next pass.
 
+Global route
+------------
+
+Each trial was then taken through global routing (with the flow's hold
+repair on global-route parasitics where hold repair was on). Setup at SS
+aged from ``flow/report_endpoints.tcl`` on ``5_1_grt.odb``:
+
+=====================================  =========  ============  ==========  =============
+trial                                  endpoints  WNS (ps)      TNS (ns)    hold buffers
+=====================================  =========  ============  ==========  =============
+r05 (no clones, no hold repair)        929        -95.5         -20.4       0
+A, no hold repair                      2,310      -110.3        -81.9       0
+A, hold repair                         2,299      -139.7        -84.6       1,027 + 639
+A, hold repair, scan port buffers and  954        -75.8         -19.1       1,050 + 833
+slew repair after the re-stitch
+no clones, the same three changes      --         -122.0 (flow) -49.1 (fl.) 777 + 1,989
+=====================================  =========  ============  ==========  =============
+
+Hold buffers are those of the tree stage and of the global route stage.
+The last row's figures are the flow's own report. On the row above, the
+flow's own report read -77.9 ps and -19.9 ns.
+
+The clones first cost setup at global route, and the slew repair after the
+re-stitch gave it back: the chains' far links had been slowing the QN
+nets of the registers that drive them. The repair placed 6,109 buffers on
+1,240 nets with the clones and 3,331 on 759 without. With all three
+changes, hold was met at FF (+8.1 ps) and at SS aged (+7.6 ps) at global
+route, and setup came out better than r05's. The adopted flow is the
+fourth row's (commit ``64fff90``).
+
 Not run
 -------
 
-Global and detailed routing, and the sign-off checks, on every trial.
+Detailed routing and the sign-off checks, on every trial. The figures at
+global route and placement differ from routed and extracted ones: r05 read
+-95.5 ps at global route and -77.6 ps at sign-off.

@@ -8,7 +8,7 @@ share a memory line into one fetch, places the returned bytes into an
 assembly buffer and returns the finished line. It is hardened flat on ASAP7
 at 1.1 GHz (SS, 0.63 V, 100 C, long-life view) with 11 SRAM macros.
 
-![Placed layout, cells coloured by unit (run r03)](runs/r03_placed.png)
+![Final layout, cells coloured by unit (run r05)](runs/r05_final.png)
 
 The design is described in `doc/spec.rst` (the specification, with its
 floorplan and clocking) and `doc/interface.rst` (ports, registers and
@@ -16,60 +16,75 @@ ordering rules). `doc/design_review.rst` holds the review table.
 
 ## Targets and results
 
-Figures are from run r03 (commit `e04fc4e`, `.ci/run` in a clean clone)
-unless the row says otherwise. Timing is at placement, with ideal clocks and
-placement parasitics, so it is an early figure. The SRAM macros have a
-typical-only view, so every timing figure that crosses a macro is an
-estimate.
+The RTL is frozen at commit `e04fc4e`, and the outline is fixed from its
+netlist (151.74 x 227.61 um, 51.8% starting utilization; the derivation is
+in the specification's Floorplan section).
+
+Figures are from run r05 (the first pass to GDS, flow of `913083d`, signed
+off on `bd0abb1`) unless the row says otherwise. r05 did not repair hold.
+The SRAM macros have a typical-only view, so power, IR drop and every
+timing figure that crosses a macro are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909 ps) at SS aged | WNS +3.8 ps, TNS 0 at placement | r03 | met at placement |
-| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r03 | met |
-| line return | at most 9 cycles | 9 (`+test=latency`) | r03 | met |
-| placed cells | about 50,000 | 109,384 at `LANES` = 3 | r03 | missed |
-| SLVT share | at most 25% | 18.3% | r03 | met |
+| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -77.6 ps, TNS -9.4 ns (588 endpoints) | r05 | missed |
+| hold at FF and SS | no violation | -133.8 ps (FF), -198.0 ps (SS), not repaired | r05 | missed |
+| hold after repair | no violation | met at FF and SS at global route | r06 | open until routed |
+| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r05 | met |
+| line return | at most 9 cycles | 9 (`+test=latency`) | r05 | met |
+| placed cells | about 50,000 | 113,856 at `LANES` = 3 | r05 | missed |
+| SLVT share | at most 25% | 19.5% of cells, 16.3% of area | r05 | met |
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r03 | met |
-| coverage | 90% of lines and branches | 99.4% and 98.9% | r03 | met |
-| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | CI run on `263a1be` | met |
-| setup after the clock tree | no violation at SS aged | WNS -97.3 ps, TNS -51.4 ns | r04 | missed |
-| hold at FF and SS | no violation | -171 ps (FF), -240 ps (SS), no repair yet | r04 | missed |
-| clock slew | at most 50 ps at SS | not run | | open |
-| static IR drop | at most 3% per rail | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| coverage | 90% of lines and branches | 99.4% and 98.9% | r05 | met |
+| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r05 | met |
+| clock slew | at most 50 ps at every clock pin | 134.7 ps at TT (sign-off); 143.0 ps at SS (own check) | r05 | missed |
+| port register skew | within 45.5 ps of the mean | 128.4 ps at SS, 676 of 1,197 over | r05 | missed |
+| data slew | at most 100 ps | 5,767 pins over at SS | r05 | missed |
+| clock trunks on M6 and M7 | every trunk run | 257 runs off, up to 27 um | r05 | missed |
+| static IR drop | at most 3% per rail | 5.59% VDD, 4.35% VSS | r05 | missed |
+| routing | no router violation, open or short | clean | r05 | met |
+| DRC | no error beyond a stock block's | M6.W.2 and V7.M7.EN.1 on power via stacks | r05 | missed |
+| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r05 | met |
+| power | recorded | 121.8 mW, 88.7 mW of it in the macros | r05 | estimate |
 
-The run table and the records of each run are in `runs/`.
+The run table and the records of each run are in `runs/`, and every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
-The design is not signed off. The full-size RTL (64 descriptors, 64 slots,
-64 tags, 8 coalescer entries and all 11 macros) passes its testbench in CI,
-the flow places it on the designed floorplan at 1.1 GHz with placed slack
-met at SS aged (r03), and the first pass after placement (r04) builds the
-clock tree, re-stitches the scan chains by clock arrival and routes it.
+The design is not signed off. r05 took the full-size block through clock
+tree, global and detailed routing (no overflow, no router violation) to
+GDS, and ran the whole sign-off and the project's own checks on it, with
+verdict SIGNOFF FAIL before the misses were listed. The flow has moved on
+since r05 (r06): clock gates with more than 32 registers are cloned before
+the tree, hold is repaired under the fast role's derates, the scan ports are
+buffered and slew is repaired after the chains are re-stitched. At global
+route that met hold at FF and SS, with setup at -75.8 ps. Those changes have
+not been routed or signed off yet.
 
 Closed:
 - specification, interface, review table and reference model;
-- RTL of every unit, with `LANES` = 3 set from the first synthesis count;
-- top-level testbench of 11 runs, coverage and mutants in CI (27 of 30 and
-  18 of 20 mutants caught);
-- the four-state reset simulation, in CI on the RTL;
+- RTL of every unit, frozen at `e04fc4e`, with `LANES` = 3;
+- top-level testbench of 11 runs, coverage and mutants in CI;
+- the four-state reset simulation, in CI on the RTL and on the r05 netlist;
+- the scan shift simulation through all 16 chains on the r05 netlist;
 - constraints for the `func` and `shift` modes, the long-life view, and the
-  flow through synthesis, scan swap, floorplan, power grid, placement,
-  scan stitching, clock tree, global and detailed routing and GDS, with
-  `make signoff` and the project's own checks.
+  flow from synthesis to GDS, with `make signoff` and the project's own
+  checks.
 
 Open:
+- setup at SS aged, mostly clock-gate enables and bank `wdata_in` pins;
+- port register skew: the gated registers come about 90 ps after the
+  ungated ones with the clock gates cloned, and up to 270 ps in r05;
+- clock slew at the gated nets and leaf buffers, and the trunks' layers;
+- IR drop at the bank macros, and the power grid's via stacks on M6 and M7
+  (DRC);
+- the `rtl` comparison, which finds no RTL partner for registers of
+  unpacked arrays because the netlist names them by flattened index;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells;
-- timing after the clock tree: setup misses at the bank `wdata_in` pins
-  and at clock-gate enables (-97 ps in r04), and hold is not repaired yet
-  (a trial placed 13,000 buffers and stalled); the gated trees run up to
-  380 ps behind the earliest registers;
-- `scan_en` is not buffered (15,291 pins), so its shift-mode slew misses;
-- the full sign-off verdict, the DRC and LVS of the GDS, power and IR drop;
-- the RTL is not frozen, and the outline is not restated from a frozen
-  netlist.
+- r05 came from the flow's steps run one by one from the r04 placement; a
+  single `make signoff` from a clean checkout has not been run to the end.
 
 Weaknesses found so far and not yet covered by a test:
 - the bench's memory image repeats every 2^24 bytes, so returned data
@@ -81,7 +96,10 @@ Weaknesses found so far and not yet covered by a test:
   start that only a fourth or later lane would see (`LANES` is 3);
 - the four-state reset run covers both resets together from idle only;
   each reset alone and in mid-traffic is left to the bench;
-- the scan shift simulation covers shift only, with no capture cycle.
+- the scan shift simulation covers shift only, with no capture cycle;
+- the clock slew check reads the flow's SPEF and finds 157 pins over 50 ps
+  at SS where sign-off's extraction finds none at SS; the difference has
+  not been traced.
 
 The design is one flat block, so the flat-timing script for a hierarchy
 does not apply.
@@ -106,6 +124,11 @@ chain, the four-state reset simulation on the final netlist, the clock slew
 at every clock-tree pin, the trunk report, the aged slack report and the
 SLVT share, outline and starting utilization. Only SIGNOFF PASS from the
 sign-off command is signed off.
+
+In r05 the flow's stages after placement took about 2 h 25 min, of which
+detailed routing took 1 h 54 min on 12 threads and 40 GB of memory at its
+peak. The sign-off command took 24 minutes with `-j 7`, and the own checks
+about 15 minutes.
 
 ## Test command
 
