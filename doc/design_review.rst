@@ -94,7 +94,8 @@ Findings of the first review
        design end at the bank ``wdata_in`` pins, -97.3 ps with the banks
        clocked 68 ps early; the banks now aim at the register mean. r06
        after the tree with cloned clock gates: 176 ``wdata_in`` endpoints
-       miss, worst -61.0 ps. Open.
+       miss, worst -61.0 ps; r06 at global route with the adopted flow:
+       122, worst -64.2 ps. Open.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -106,9 +107,12 @@ Findings of the first review
        bank channel shows none (the congestion of the first attempt was
        beside the clock gates). Hold repair is withheld in r04; a trial
        with repair placed 13,000 buffers and stalled. r06: with the clock
-       gates cloned and hold repaired under the fast role's derates, the
-       tree takes 1,027 hold buffers. Its global route and the channel's
-       density after it are not run yet. Open.
+       gates cloned, hold repaired under the fast role's derates and slew
+       repaired after the re-stitch, the tree takes 1,050 hold buffers and
+       global route 833 more, and global route ends with no overflow
+       (the bank channel's own density after it was not measured). r05
+       routed with no router violation. Open until the adopted flow is
+       routed.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
@@ -119,7 +123,11 @@ Findings of the first review
        ``aclk``, and a buffer chain at the ``aclk`` root balances the two
        trees at the crossings. r04 after the tree: clk to aclk hold +54.6 ps
        (SS aged) and +16.0 ps (FF fresh); aclk to clk -3.8 ps and -32.6 ps
-       at the early end of the window, before hold repair. Open.
+       at the early end of the window, before hold repair. r05 at sign-off
+       (no hold repair): clk to aclk met at both ends; aclk to clk -14.2 ps
+       at FF at the early end. r06 at global route, after hold repair: no
+       hold endpoint misses at FF or SS aged with both ends of the window
+       in the SDC. Open until routed.
 
 Later cases
 -----------
