@@ -122,6 +122,15 @@ Causes, as far as they were read:
   synthesized netlist) and gatesim both pass, so this is taken as a
   naming miss, not a logic one.
 
+A second whole run on the same database, with the ``[[allow]]`` and
+``[[crossing]]`` entries added and every other miss listed in
+``signoff/pending`` (the configuration of ``4e7afe3``), took 22.7 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gather (not signed off): 23 passed; open: rtl, ir, drc, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
 Figures that rest on the macros' typical-only views (power, IR drop and
 every path through a macro) are estimates.
 

@@ -54,8 +54,11 @@ stands in `signoff/pending` with its figure and cause.
 
 The design is not signed off. r05 took the full-size block through clock
 tree, global and detailed routing (no overflow, no router violation) to
-GDS, and ran the whole sign-off and the project's own checks on it, with
-verdict SIGNOFF FAIL before the misses were listed. The flow has moved on
+GDS, and ran the whole sign-off and the project's own checks on it. The
+first sign-off run gave SIGNOFF FAIL. With the two configuration misses
+mended and the rest listed in `signoff/pending`, a second whole run on the
+same database (commit `4e7afe3`'s configuration) gave SIGNOFF OPEN: 23
+checks pass, and rtl, ir, drc, slack, clocks and electrical are open. The flow has moved on
 since r05 (r06): clock gates with more than 32 registers are cloned before
 the tree, hold is repaired under the fast role's derates, the scan ports are
 buffered and slew is repaired after the chains are re-stitched. At global
