@@ -142,6 +142,6 @@ lock,design,bench,coverage,mutants`, the flow through placement (failing on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset
-simulation on the RTL after its self-test. It took 25 minutes on 8
-threads in a clean clone of `993d77e`. `.ci/run` installs what it needs
+simulation on the RTL after its self-test. It took 24 minutes on 8
+threads in a clean clone of `c61804e`. `.ci/run` installs what it needs
 and calls it.
