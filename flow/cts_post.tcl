@@ -365,6 +365,10 @@ puts [format "cts: after the chain, mean clock arrival %.1f ps at clk, %.1f ps a
 
 source $::env(GATHER_ROOT)/flow/port_balance.tcl
 source $::env(GATHER_ROOT)/flow/scan_enable_tree.tcl
+# The clk chains' ends go next to the port registers' mean arrival.
+if {$port_goal > 0} {
+    set ::order_port_arrival $port_goal
+}
 source $::env(GATHER_ROOT)/flow/scan_order.tcl
 
 # SCAN PORT BUFFERS

@@ -2,10 +2,22 @@
 # The chains were stitched by placement before the tree existed, so a link
 # often runs from a flop clocked early to one clocked late, which misses hold
 # by up to the tree's skew. Each chain keeps its members, ports and domain,
-# and is re-stitched from its latest-clocked leaf net to its earliest, and by
+# and is re-stitched by falling clock arrival of its leaf nets, and by
 # placement within a leaf net. Synchronizer flops stay at the front, so that
 # no chain ends on a synchronizer's first stage. Needs the SDC read and
 # parasitics estimated.
+#
+# A chain's first flop (after scan_in) and last flop (before scan_out) are
+# port registers in the functional mode too, and sign-off holds every port
+# register within 5% of the period of their mean arrival. Ordered from the
+# latest leaf to the earliest, each chain began and ended at the extremes of
+# the tree: in r14, 14 port registers at SS were over, the worst a chain's
+# last flop 74 ps early. The order now starts at the latest leaf at or
+# before the port registers' mean arrival (order_port_arrival, set by the
+# caller; the chain's own mean otherwise), falls to the earliest, wraps to
+# the latest and falls again to the leaf just after the mean. Both ends then
+# sit next to the mean. The one rising link, at the wrap, is left to hold
+# repair.
 set ::order_block [ord::get_db_block]
 
 proc order_is_buffer {inst} {
@@ -129,6 +141,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set ranked [lsort -real -decreasing -index 1 $ranked]
     set ranked [lsort -integer -decreasing -index 0 $ranked]
 
+    # WRAP AT THE PORT REGISTERS' MEAN
+    if {[info exists ::order_port_arrival] && $chain < 15} {
+        set target $::order_port_arrival
+    } else {
+        set arrivals {}
+        foreach entry $ranked {
+            lappend arrivals [lindex $entry 1]
+        }
+        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set front_part {}
+    set upper_part {}
+    set lower_part {}
+    foreach entry $ranked {
+        if {[lindex $entry 0]} {
+            lappend front_part $entry
+        } elseif {[lindex $entry 1] > $target} {
+            lappend upper_part $entry
+        } else {
+            lappend lower_part $entry
+        }
+    }
+    set ranked [concat $front_part $lower_part $upper_part]
+
     # RE-STITCH
     set previous $head
     foreach entry $ranked {
@@ -176,6 +212,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set last [lindex $ranked end 4]
     set domain [expr {$chain < 15 ? "clk" : "aclk"}]
     lappend order_report "chain $chain $domain [llength $ranked] [$first getName] [$last getName]"
+    puts [format "scan order: chain %d wraps at %.1f ps; first leaf at %.1f ps, last leaf at %.1f ps" \
+        $chain $target [lindex $ranked 0 1] [lindex $ranked end 1]]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
