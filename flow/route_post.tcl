@@ -20,8 +20,14 @@ puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_viol
 # or joins gets a new global route. With the window opened only after
 # repair, such nets kept their old routes, and a repair that read -60.8 ps
 # and -1.1 ns of TNS left -80.3 ps and -30.0 ns (trial t17).
+#
+# Sign-off's extraction reads slews above the estimate: on r14's routed
+# database, pins at 102 to 110 ps in sign-off read 83 to 95 ps under
+# estimate_parasitics -global_routing in a session of its own, and 131 data
+# nets stayed over the 100 ps limit. Repair aims 25% under the limit.
+set route_slew_margin 25
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $route_slew_margin -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -36,19 +42,33 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # HOLD REPAIR ON GLOBAL-ROUTE PARASITICS
 # Under the fast role's derates, as after the tree (flow/cts_post.tcl).
+# Repair puts one kind of cell on every miss, the one with the most delay
+# for its area. The delay cells (HB*xp67) that the tree stage frees are
+# coarse here, where most misses are a few ps after setup repair: in r14 an
+# HB4xp67 (50 ps at FF, 135 ps at SS) mended a miss of a few ps at FF on 30
+# mem_rsp_data inputs, and they then missed setup at SS by up to 33 ps,
+# with 47 ps of hold left at FF. The fast role also reads SS's setup about
+# 6% of the launch path better than sign-off, so repair took that setup for
+# free. Here repair uses plain buffers only.
+# The fast role's late derate on SS's capture clock is also short of the
+# slow role's by about 25 ps, which left r14's SS hold 3.9 ps short on
+# mem_req_ready: this stage's hold margin is 10 ps.
+set route_hold_margin 10
 if {$::env(GATHER_HOLD_REPAIR)} {
     set ::clock_tree_built 1
     set ::SIGNOFF_ROLE fast
     read_sdc $::env(GATHER_SDC)
     set_propagated_clock [all_clocks]
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $route_hold_margin -verbose
     set ::SIGNOFF_ROLE slow
     read_sdc $::env(GATHER_SDC)
     set_propagated_clock [all_clocks]
+    # Setup and hold repair split and lengthen nets after the design
+    # repair above: the slews are repaired once more, with the same margin.
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $route_slew_margin -verbose
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 }
