@@ -8,10 +8,14 @@
 # net whose worst pin exceeds 40 ps under placement estimates has its
 # driver moved one size up, for up to four rounds; global routes read up to
 # 30% slower than placement estimates there.
+# In r14, nine pins stayed over the limit at SS after routing (up to
+# 54.5 ps), all on coalescer record gates at the top of the gate ladder
+# (ICGx5) whose four leaf buffers lie 16 to 24 um away: the ladder goes on
+# to the kit's two larger gates, with the same pins and twice the area.
 set clock_slew_goal 40.0
 set clock_ladders [list \
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} \
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}]
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}]
 proc cts_next_size {master_name ladders} {
     if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> size flavour]} {
         return ""
