@@ -132,6 +132,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 # In r04 the router's first pass took 42 minutes on 8 threads and its
-# second was on course for as long. The pass is bounded so that a full build
-# ends within a working session; what it leaves stands in the DRC report.
-export DETAILED_ROUTE_END_ITERATION = 6
+# second was on course for as long, so the passes were bounded at 6. Since
+# r11 the first four passes take about 35 minutes and the later ones about
+# 10 seconds each, and r11 and r14 both stopped at pass 6 with one M3
+# spacing marker left. The bound is now 20; what the router leaves still
+# stands in the DRC report.
+export DETAILED_ROUTE_END_ITERATION = 20
