@@ -79,3 +79,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+source $::env(GATHER_ROOT)/flow/route_trunk_guides.tcl
