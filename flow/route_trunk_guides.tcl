@@ -29,16 +29,17 @@ if {![info exists trunk_horizontal] || ![info exists trunk_vertical]} {
 }
 
 # GLOBAL-ROUTE CELLS
-# The last row and column reach the die edge, as in the router.
+# The last row and column reach the die edge, as in the router. The flow
+# sources this file inside a proc, so what the procs below read is global.
 set grid [$block getGCellGrid]
 if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
     utl::error FLW 142 "trunk guides: no regular global-route grid in the database"
 }
-lassign [$grid getGridPatternX 0] cell_x0 cell_columns cell_width
-lassign [$grid getGridPatternY 0] cell_y0 cell_rows cell_height
+lassign [$grid getGridPatternX 0] ::cell_x0 ::cell_columns ::cell_width
+lassign [$grid getGridPatternY 0] ::cell_y0 ::cell_rows ::cell_height
 set die [$block getDieArea]
-set die_x1 [$die xMax]
-set die_y1 [$die yMax]
+set ::die_x1 [$die xMax]
+set ::die_y1 [$die yMax]
 
 proc trunk_cells {x0 y0 x1 y1} {
     global cell_x0 cell_y0 cell_width cell_height cell_columns cell_rows
@@ -98,7 +99,7 @@ proc trunk_outside {guide pin_cells} {
 # TRUNK NETS
 # As in flow/report_trunk.tcl: clock nets reached from clk and aclk through
 # buffers and inverters, whose loads are all buffers or inverters.
-set buffer_masters [dict create]
+set ::buffer_masters [dict create]
 proc trunk_buffer {master} {
     global buffer_masters
     set name [$master getName]
