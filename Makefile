@@ -85,7 +85,7 @@ cts: place
 # GLOBAL ROUTE: trunk layers, repair on routed parasitics
 grt: cts
 	@$(STAGE) grt --stamp $(STAMPS)/grt \
-		--input $(STAMPS)/cts $(addprefix --input ,flow/route_pre.tcl flow/route_post.tcl $(FLOW_SETTINGS)) \
+		--input $(STAMPS)/cts $(addprefix --input ,flow/route_pre.tcl flow/route_post.tcl flow/route_trunk_guides.tcl $(FLOW_SETTINGS)) \
 		--output $(RESULTS)/5_1_grt.odb \
 		-- "$(ORFS) do-5_1_grt"
 

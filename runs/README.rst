@@ -25,6 +25,7 @@ r11   6f04426   3          sign-off    -88.4        -32.8     -5.7      0     1 
 r12   7b67812   3          synthesis   --           --        --        --    --            --
 r13   7b67812   3          reading     -103.6       --        --        --    --            --
 r14   169e3f9   3          sign-off    -33.0        -0.8      -3.9      0     1 router      --
+r15   7760f56   3          sign-off    -35.2        -0.8      -5.7      0     2 router      16,738
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -56,6 +57,10 @@ netlist is wrong (the re-stitch after the tree left a net under the name
 of port ``scan_out[2]``, fixed in ``7c83651``, and gate-level simulation
 fails), so its figures stand for the layout only
 (``r14_new_synthesis.rst``).
+
+r15 is r14's layout with the re-stitch fix, from the tree stage's rerun
+through sign-off; its netlist is right, and its area is the cell check's
+standard-cell area (``r15_right_netlist.rst``).
 
 ``signoff.csv`` is written by ``signoff run signoff/gather.toml --record``
 (r11's database, with the pending rows of ``491ca1b``: SIGNOFF OPEN, 24
