@@ -99,10 +99,15 @@ re-stitch of the scan chains by clock arrival after the tree
 (`flow/scan_order.tcl`) left a net under the name of the `scan_out[2]`
 port, the written netlist joined the two, 759 flops fell off chain 2, and
 sign-off's gate-level simulation, `equiv` and `structure` failed. The
-re-stitch now renames that net, and on r14's placed database it then left
-all 16 chains whole, but no run has gone through sign-off with the fix.
-The targets table therefore stays at r11, the last database whose netlist
-is right.
+re-stitch now renames that net. r15 took r14's layout with the fix from
+the tree stage through sign-off (`runs/r15_right_netlist.rst`): gate-level
+simulation, `equiv`, `structure`, the scan shift through all 16 chains and
+the `rtl` comparison pass. Its setup is -35.2 ps (93 endpoints), hold
+-5.7 ps at SS and -1.15 ps at FF, and the router left a short to VDD at
+the west edge after its bound of six passes. The causes read from r14 and
+r15 (scan enable leaves, hold delay cells on the memory inputs, the scan
+chains' ends among the port registers, and the router's bound) are fixed
+in the flow since `d093e78`, which r16 runs.
 
 After r11, and not yet through the flow with a right netlist:
 - the tracker's `cap_gate`, `skid_gate` and queue gates take their
@@ -138,9 +143,6 @@ Closed:
   checks.
 
 Open:
-- a whole run of the current flow with the re-stitch fix, since r14's
-  final netlist was wrong (chain 2 joined to functional loads through the
-  port's name) and its figures stand for the layout only;
 - setup at SS aged: the worst paths run from the six ungated `read_slot`
   registers to the 512 gated `fab_rsp_data` registers through a 143 ps
   hold buffer on a shared net, which hold repair after the tree placed
