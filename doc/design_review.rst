@@ -101,7 +101,9 @@ Findings of the first review
        write pins are no longer among the worst endpoints, which are the
        ``read_slot`` to ``fab_rsp_data`` paths (-88.4 ps); an aim of each
        bank's ``wclk`` at the registers that write it is proposed and not
-       yet run. Open.
+       yet run. r16 at sign-off: 14 of the 64 endpoints that miss setup
+       are ``wdata_in`` pins, from ``bc_sel`` and ``data_q`` in the
+       crossbar, none of them the worst (-27.8 ps, ``read_slot``). Open.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -125,8 +127,10 @@ Findings of the first review
        by one level of leaf buffers: 112 hold buffers after the tree and
        21 at global route, no overflow (M2 57.2%, M3 59.0%), detailed
        routing in 44 minutes with one marker left at the west edge, away
-       from the bank channel. Met for routing; the channel's own density
-       was not measured.
+       from the bank channel. r16: routed clean after nine detailed
+       passes in 45 minutes (39.8 GB at its peak), with no marker left
+       anywhere. Met for routing; the channel's own density was not
+       measured.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
@@ -150,7 +154,8 @@ Findings of the first review
        worst +12.5 ps (FF, clk to aclk at the late end) and +51.4 ps at SS
        aged. r11 (r08's chain on the new tree, routed and extracted):
        met at both ends of the window, worst +3.7 ps (FF, clk to aclk at
-       the late end) and +33.1 ps at SS aged. Met.
+       the late end) and +33.1 ps at SS aged. r16: met at both ends,
+       worst +3.1 ps at FF (clk to aclk) and +31.1 ps at SS aged. Met.
 
 Later cases
 -----------

@@ -12,25 +12,28 @@ and ordering rules are given in the interface document (Gather unit
 interface), and the function and clocking in the specification (Gather unit
 specification).
 
-The block is not signed off. Its figures below come from r11, the latest
-routed and signed-off run, unless a row names another run. r11 kept r07's
-synthesis, floorplan and placement, whose inputs are those of ``7b67812``,
-and ran the clock tree, routing, final and sign-off stages of the flow of
-``6f04426`` on them. Its RTL, constraints, floorplan script and power grid
-script are therefore those of r07 (``make signoff`` on ``7b67812``), while
-the clock tree, global route and ECO stages are new. Two changes came after
-r11 and are not in its layout: the tracker's clock-gate enables are taken
-from registers (``8e56a7b``), and register arrays are mapped to flip-flops
-before synthesis (``474fe79``). The SRAM macros have only a typical view, so
-power, IR drop and every timing figure through a macro are estimates.
+The block is not signed off. Its latest run is r16 (``make signoff`` from
+synthesis on ``6c4a134``), whose sign-off figures and open items are in the
+README and in ``runs/r16_causes_fixed.rst``. The figures below come from
+r11 unless a row names another run. r11 kept r07's synthesis, floorplan and
+placement, whose inputs are those of ``7b67812``, and ran the clock tree,
+routing, final and sign-off stages of the flow of ``6f04426`` on them. The
+constraints, floorplan script and power grid script have not changed since,
+and r16's final database has the same pin shapes and macro places as r11's
+(both read with odb), so the outline, pins, macros, port budgets and power
+grid below hold for r16 too. r14 to r16 carry two changes that r11 does not: the tracker's
+clock-gate enables are taken from registers (``8e56a7b``), and register
+arrays are mapped to flip-flops before synthesis (``474fe79``). The SRAM
+macros have only a typical view, so power, IR drop and every timing figure
+through a macro are estimates.
 
 Outline
 -------
 
 The outline was fixed at RTL freeze (commit ``e04fc4e``). Its derivation is
 in the specification, section Floorplan. The RTL has changed once since, in
-the tracker's clock-gate enables after r11, and no run has placed that
-change yet.
+the tracker's clock-gate enables after r11, which r14 to r16 placed and
+routed in the same outline.
 
 =====================  ==========================================
 item                   value

@@ -8,7 +8,7 @@ share a memory line into one fetch, places the returned bytes into an
 assembly buffer and returns the finished line. It is hardened flat on ASAP7
 at 1.1 GHz (SS, 0.63 V, 100 C, long-life view) with 11 SRAM macros.
 
-![Final layout, cells coloured by unit (run r11)](runs/r11_final.png)
+![Final layout, cells coloured by unit (run r16)](runs/r16_final.png)
 
 The design is described in `doc/spec.rst` (the specification, with its
 floorplan and clocking) and `doc/interface.rst` (ports, registers and
@@ -24,106 +24,87 @@ Floorplan section). The RTL was frozen at commit `e04fc4e`; the tracker's
 clock-gate enables were changed after r11 with r07's timing report as
 their reason (`git log rtl/`).
 
-Figures are from run r11 unless the row says otherwise: the clock tree,
-routing and sign-off of the flow of `6f04426` on r07's synthesis and
-placement, whose inputs are unchanged since `7b67812` (`runs/r11_gate_leaves.rst`).
-r07 was the last `make signoff` from a clean checkout, on `7b67812`. The
-SRAM macros have a typical-only view, so power, IR drop and every timing
-figure that crosses a macro are estimates.
+Figures are from run r16 unless the row says otherwise: one `make
+signoff` from synthesis on `6c4a134` in a clean build folder
+(`runs/r16_causes_fixed.rst`). The SRAM macros have a typical-only view,
+so power, IR drop and every timing figure that crosses a macro are
+estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -88.4 ps, TNS -32.8 ns (568 endpoints); +60.3 ps at TT, +108.4 ps at FF | r11 | missed |
-| hold at FF and SS | no violation | -4.7 ps (FF, 2 endpoints), -5.7 ps (SS aged, 5 endpoints) | r11 | missed |
-| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r11 sign-off | met |
-| line return | at most 9 cycles | 9 (`+test=latency`) | r11 sign-off | met |
-| placed cells | about 50,000 | 122,745 routed (109,368 after placement), at `LANES` = 3 | r11 | missed |
-| SLVT share | at most 25% | 19.1% of cells | r11 | met |
+| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -27.8 ps, TNS -0.44 ns (64 endpoints) | r16 | missed |
+| hold at FF and SS | no violation | +3.1 ps (FF), +8.7 ps (SS aged), +14.8 ps (TT) | r16 | met |
+| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r16 sign-off | met |
+| line return | at most 9 cycles | 9 (`+test=latency`) | r16 sign-off | met |
+| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check), at `LANES` = 3 | r16 | missed |
+| SLVT share | at most 25% | 19.2% of cells, 15.9% of cell area | r16 | met |
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r07 placement | met |
-| coverage | 90% of lines and branches | 99.4% and 98.9% | r11 sign-off | met |
-| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r11 sign-off | met |
-| clock slew | at most 50 ps at every clock pin | 32.5 ps at TT (sign-off, met); 66 pins over at SS and 6 at FF, worst 78.3 ps, none of them a register clock pin (own check) | r11 | missed at SS |
-| port register skew | within 45.5 ps of the mean | 71.8 ps at SS, 14 of 1,196 clk port registers over; aclk met | r11 | missed |
-| data slew | at most 100 ps | 2,435 pins over at SS, worst 236.8 ps | r11 | missed |
-| clock trunks on M6 and M7 | every trunk run | 311 runs over the stub limit on tree buffer nets; aclk chain clean | r11 | missed |
-| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.01% VSS | r11 | met (estimate) |
-| routing | no router violation, open or short | 1 M3 spacing marker at the west edge, no short or open | r11 | missed |
-| DRC | no error beyond a stock block's | clean | r11 | met |
-| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r11 | met |
-| power | recorded | 125.7 mW, 88.7 mW of it in the macros | r11 | estimate |
-| detailed routing | within a session, well below 48 GB | 44 min on 12 threads, 39.7 GB at its peak (r07: 3 h 11 min, 42 GB) | r11 | met |
+| coverage | 90% of lines and branches | 99.4% and 98.9% | r16 sign-off | met |
+| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r16 sign-off | met |
+| clock slew | at most 50 ps at every clock pin | TT met (sign-off); own check at SS: 1 pin over, `u_xbar/bc_gate/u_icg_clone_9/CLK` at 50.1 ps; FF met | r16 | missed at SS |
+| port register skew | within 45.5 ps of the mean | 58.6 ps at SS, 1 of 1,194 clk port registers over (`u_tracker/memerr_pulse`); TT, FF and aclk met | r16 | missed |
+| data slew | at most 100 ps | 2 pins over at SS (worst 104.6 ps); TT and FF met | r16 | missed |
+| clock trunks on M6 and M7 | every trunk run | 151 runs over the stub limit on tree buffer nets (110 long escapes at a pin, 41 runs away from pins; r15: 283); aclk chain and port chains clean | r16 | missed |
+| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r16 | met (estimate) |
+| routing | no router violation, open or short | clean after 9 detailed passes | r16 | met |
+| DRC | no error beyond a stock block's | clean | r16 | met |
+| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r16 | met |
+| power | recorded | 126.1 mW | r16 | estimate |
+| detailed routing | within a session, well below 48 GB | 44 min 53 s on 12 threads, 39.8 GB at its peak | r16 | met |
 
 The run table and the records of each run are in `runs/`, and every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
-The design is not signed off. Its last whole sign-off, on r11's
-database with r11's pending rows and `--record`, is SIGNOFF OPEN: 24
-checks pass, and rtl, routing, slack, clocks and electrical are open, each
-miss in `signoff/pending` with its figure and cause. `make signoff`'s own
-run on the same database gave SIGNOFF FAIL with 20 passed, on the stale
-pending rows of power, IR, LVS, parasitics and routing shorts, all met
-now. What remains open on r11 is setup at SS aged (-88.4 ps), hold
-(-5.7 ps), clk port skew, data slew, one router marker and the `rtl`
-comparison, and among the own checks the clock slew at SS and FF, the
-trunk layers and the aged slack. The scan shift through all 16 chains, the
-four-state reset on the netlist and the cell check pass, and the clk and
-aclk crossings meet hold at both ends of the window (+3.7 ps at FF).
+The design is not signed off. Its last whole run, r16 (`make signoff` on
+`6c4a134`), gives SIGNOFF OPEN with r16's pending rows and `--record`
+(SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` comes from that
+run). Open at SS aged are setup (-27.8 ps on 64 endpoints), one
+clk port register (`u_tracker/memerr_pulse`, 58.6 ps early against
+45.5 ps) and two pins' slew, each in `signoff/pending` with its figure
+and cause. Routing, LVS, DRC, hold at every corner, the `rtl` comparison,
+gate-level simulation, power and IR pass. Among the own checks the scan
+shift through all 16 chains, the four-state reset on the netlist and the
+cell check pass; the clock slew at SS (one pin at 50.1 ps), the trunk
+layers (151 runs over the stub limit) and the aged slack (setup in the
+functional mode at SS) fail.
 
-Since r07 the flow has gained:
-- trees built from `clk` and `aclk` alone, with one level of leaf buffers
-  under each clock gate of more than 8 registers. The gated trees' 3,228
-  buffers had crowded the spot west of the north bank row where r07's
-  router markers and short lay; r11 routed there clean, and detailed
-  routing took 44 minutes instead of 3 h 11 min (r09, r11);
-- design and setup repair on global routes, inside the global router's
-  incremental window (r09);
-- r08's port register balance and clock slew repair, which took the
-  clk port skew from 98.9 to 71.8 ps and the clock slew at TT from 56.9 to
-  32.5 ps, and the scan port buffers named without brackets, so that power
-  and IR ran (r11);
-- an ECO stage on the routed database (`make eco`): design, setup and
-  hold repair at SS aged and hold repair at FF fresh, each corner in a
-  session of its own. On r11's routed database the repair read -64.5 ps
-  and +3.0 ps where it started from -88.4 ps and -5.7 ps, but its route
-  session does not complete yet, so the stage passes the routed database
-  through unless `ECO=1` (r10, r11);
-- the clock structure report (`make clock-structure-report`) and the
-  hand-off views (`make views`).
-
-r14 took the current RTL and synthesis through `make signoff`
-(`runs/r14_new_synthesis.rst`). Its layout improved setup to -33.0 ps
-(83 endpoints) and hold to -3.9 ps, but its final netlist is wrong: the
-re-stitch of the scan chains by clock arrival after the tree
+r14 and r15 (`runs/r14_new_synthesis.rst`, `runs/r15_right_netlist.rst`)
+took the current RTL and synthesis through sign-off. r14's final netlist
+was wrong: the re-stitch of the scan chains by clock arrival after the tree
 (`flow/scan_order.tcl`) left a net under the name of the `scan_out[2]`
-port, the written netlist joined the two, 759 flops fell off chain 2, and
-sign-off's gate-level simulation, `equiv` and `structure` failed. The
-re-stitch now renames that net. r15 took r14's layout with the fix from
-the tree stage through sign-off (`runs/r15_right_netlist.rst`): gate-level
-simulation, `equiv`, `structure`, the scan shift through all 16 chains and
-the `rtl` comparison pass. Its setup is -35.2 ps (93 endpoints), hold
--5.7 ps at SS and -1.15 ps at FF, and the router left a short to VDD at
-the west edge after its bound of six passes. The causes read from r14 and
-r15 (scan enable leaves, hold delay cells on the memory inputs, the scan
-chains' ends among the port registers, and the router's bound) are fixed
-in the flow since `d093e78`, which r16 runs.
+port, the written netlist joined the two, and gate-level simulation,
+`equiv` and `structure` failed. The re-stitch now renames that net, and
+r15 passed all three, the scan shift and the `rtl` comparison. r16 then
+fixed the causes read from r14 and r15:
+- the scan enable tree, whose leaves of up to 40 flops and die-long upper
+  nets held about 2,000 of the 2,519 pins over the slew limit, now has
+  leaves of at most 28 pins, repeaters every 40 um and a port buffer;
+- the scan chains' ends, which are port registers in the functional mode
+  and sat at the tree's extremes (all 14 clk port registers over the
+  skew limit at SS), now sit next to the port registers' mean arrival;
+- design repair after global routing aims 25% under the slew limit and
+  runs again after hold repair, and that hold repair uses plain buffers
+  with a 10 ps margin, since its delay cells (HB4xp67, 135 ps at SS) had
+  overshot misses of a few ps at FF on 30 memory inputs;
+- the detailed router runs up to pass 20 instead of 6, and cleared its
+  last markers at pass 9;
+- the clock trunk guides are lifted to M6 and M7 after global routing, and
+  the clock gate ladder goes on to ICGx8DC.
 
-After r11, and not yet through the flow with a right netlist:
-- the tracker's `cap_gate`, `skid_gate` and queue gates take their
-  enables from registers instead of the memory-link ports and the tag
-  lookup (`rtl/gather_tracker.sv`); the function checks pass;
-- register arrays are mapped to flip-flops before synthesis
-  (`flow/synth_memories.tcl`), so that the `rtl` comparison pairs every
-  register; on the synthesized database it passes with one point left to
-  random runs;
-- every link of the aclk balance chain is spread from the port to the
-  aclk registers.
+The worst setup paths left start at `u_assembly/read_slot[0]`, behind a
+BUFx2 that the global-route stage's hold repair put on the net shared with
+the setup path. That repair runs under the fast role's derates with both
+corners loaded, which read SS setup about 6% of the launch path better
+than sign-off; the tree stage's hold repair still frees the HB4xp67 delay
+cells (114 ps on `mem_req_ready` to `mem_req_valid`).
 
 Closed:
 - specification, interface, review table and reference model;
 - RTL of every unit, with `LANES` = 3, frozen at `e04fc4e` but for the
-  tracker's clock-gate enables;
+  tracker's clock-gate enables, changed after r11 with r07's timing report
+  as their reason (`git log rtl/`);
 - top-level testbench of 11 runs, coverage and mutants in CI;
 - the bench's memory data depend on every address bit, and one or two wrong
   address bits change every byte of a line (the model's self-test in
@@ -131,35 +112,34 @@ Closed:
   to 47, two memory lines that differ only in that bit within one line, so
   a coalescer line compare that loses the bit fails the bench by its data.
   The sign-off's faults check keeps this for bit 40
-  (`tests/faults/line_compare_bit40.patch`, passed in r11's sign-off); the same fault at each of bits
-  24 to 47 was run once on the bench of this change and failed the patterns
-  run every time, where the bench with the earlier image, which repeated
-  every 2^24 bytes, passed all 24;
-- the four-state reset simulation, in CI on the RTL and on the r11 netlist;
-- the scan shift simulation through all 16 chains on the r11 netlist;
-- the clk and aclk crossings' hold at both ends of the window (r11, R10);
+  (`tests/faults/line_compare_bit40.patch`, passed in r16's sign-off); the
+  same fault at each of bits 24 to 47 was run once on the bench of this
+  change and failed the patterns run every time, where the bench with the
+  earlier image, which repeated every 2^24 bytes, passed all 24;
+- register arrays mapped to flip-flops before synthesis
+  (`flow/synth_memories.tcl`), so that the `rtl` comparison pairs every
+  register (r15, r16);
+- the four-state reset simulation, in CI on the RTL and on the r16 netlist;
+- the scan shift simulation through all 16 chains on the r16 netlist;
+- routing, LVS and hold at every corner (r16);
+- the clk and aclk crossings' hold at both ends of the window (R10);
 - constraints for the `func` and `shift` modes, the long-life view, and the
   flow from synthesis to GDS, with `make signoff` and the project's own
   checks.
 
 Open:
-- setup at SS aged: the worst paths run from the six ungated `read_slot`
-  registers to the 512 gated `fab_rsp_data` registers through a 143 ps
-  hold buffer on a shared net, which hold repair after the tree placed
-  under the fast role's derates (r11); then the `cap_gate` enables from
-  the `mem_rsp_valid` port, fixed in the RTL after r11;
-- hold: 5 endpoints at SS and 2 at FF miss by up to 5.7 ps (r11);
+- setup at SS aged (-27.8 ps, 64 endpoints, r16): hold buffers on nets
+  that setup paths share, placed under the fast role's derates, and the
+  bank write paths (R8);
+- one clk port register at SS and two pins' slew at SS (r16);
+- among the own checks, the clock slew at SS (one pin at 50.1 ps), the
+  trunk layers (151 runs over the stub limit, most of them escapes longer
+  than 0.5 um within a pin's global-route cell) and the aged slack (the
+  setup miss above) (r16);
 - the ECO stage's route session: on r11's routed database the detailed
   router broke connectivity on the changed nets to the banks' write pins
   and crashed, whether the guides came from a new global route or from
-  the database (r11);
-- data slew: 2,435 pins over 100 ps at SS, mostly loads of wire-bound nets
-  (r11);
-- clock slew at the inputs of macro clock buffers, gate clones and leaf
-  buffers at SS and FF, and the trunks' layers (r11);
-- clk port register skew at SS and TT (r11);
-- one router marker at the west edge (r11);
-- the `rtl` comparison until a whole run carries the array mapping;
+  the database (r11), so `make` passes the routed database through;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -199,15 +179,13 @@ at every clock-tree pin, the trunk report, the aged slack report and the
 SLVT share, outline and starting utilization. Only SIGNOFF PASS from the
 sign-off command is signed off.
 
-In r07, from a clean checkout on 8 threads, the whole `make signoff` took
-4 h 45 min: synthesis to global route 51 minutes, detailed routing 3 h 11
-min on 12 threads (42 GB at its peak), the final stage 5 minutes, the
-sign-off command 21 minutes with `-j 8` and the own checks 15 minutes. In
-r11, with the gated trees gone, the clock tree took 12 minutes, global
-route 19 and detailed routing 44 on 12 threads (39.7 GB at its peak); the
-sign-off command took 25 minutes and the own checks about 16. Detailed
-routing needs about 40 GB of memory, so nothing else large should run
-beside it on a 48 GB machine.
+In r16, from synthesis in a clean build folder on 8 threads, the whole
+`make signoff` took 2 h 45 min: synthesis 4 minutes, floorplan 1,
+placement and its checks 14, the clock tree 14, global route with its
+repairs 41, detailed routing 45 on 12 threads (39.8 GB at its peak), the
+final stage 6, the sign-off command 21 minutes with `-j 8` and the own
+checks 14. Detailed routing needs about 40 GB of memory, so nothing
+else large should run beside it on a 48 GB machine.
 
 The ECO stage runs between detailed routing and fill. With `ECO=1` it
 repairs the routed database in three OpenROAD sessions (SS aged, FF fresh,
