@@ -115,3 +115,19 @@ sign-off, so the buffer looked free. ``mem_req_ready`` to
 hold repair, which still frees the delay cells. In a new session on the
 global-route database the worst setup read -28.0 ps, so the step to
 extracted parasitics lost nothing.
+
+Hand-off views
+--------------
+
+``make write-views NUM_CORES=4`` on r16's final database, with the view
+scripts of ``6c4a134`` (unchanged in later commits up to the run; the
+folder's MANIFEST names the clone's head at the time, ``0276208``, whose
+changes are to the ECO stage only), took 9 min 7 s and wrote 559 MB.
+``flow/check_views.py`` failed every damaged copy in its self-test and
+then passed all 15 views:
+
+::
+
+    VIEWS CHECK PASSED: 15 views in .../gather/views
+
+The views are build products and are not committed.
