@@ -98,15 +98,15 @@ route: grt
 		    cp $(RESULTS)/5_2_route.odb $(ABS_BUILD)/routed.odb"
 
 # ECO ON THE ROUTED DATABASE: design, setup and hold repair at SS aged, hold
-# repair at FF fresh, incremental routing of the changed nets, fill cells
-# The route session does not yet complete on a routed database: in r11 the
-# detailed router stopped on broken guide connectivity after the new global
-# route and then crashed. Until it does, the stage passes the routed
-# database on unchanged, and ECO=1 runs the repair and route sessions.
+# repair at FF fresh, a new global and detailed route, fill cells
+# Rerouting only the changed nets failed on r11 (flow/eco_route.tcl), so the
+# route session routes the whole block again. Until that is proven on a
+# full run, the stage passes the routed database on unchanged, and ECO=1
+# runs the repair and route sessions.
 ECO ?= 0
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
-	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=10 \
+	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
 ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl constraints/func.sdc
 

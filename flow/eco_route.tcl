@@ -4,38 +4,33 @@ set work $::env(ECO_WORK)
 eco_load $::env(ECO_INPUT) SS slow
 set block [ord::get_db_block]
 
-# NETS THAT REPAIR TOUCHED
-set nets {}
-foreach file [glob $work/eco_*_nets.txt] {
-    set in [open $file]
-    foreach name [split [read -nonewline $in] \n] {
-        set net [$block findNet $name]
-        if {$name ne "" && $net ne "NULL" && $net ni $nets} {
-            lappend nets $net
-        }
-    }
-    close $in
-}
+# EVERY WIRE GOES
+# Rerouting only the nets that repair touched, among the finished routes of
+# every other net, failed three ways on r11: the detailed router broke the
+# connectivity of changed nets at the banks' wdata_in pins and then crashed,
+# whether their guides came from a new global route or from the database.
+# The whole block is routed again instead, from a new global route, as the
+# route stage does: about as long as that stage.
 set destroyed 0
-foreach net $nets {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco: [llength $nets] nets to reroute, $destroyed of them had wires"
+puts "eco: wires of $destroyed nets removed"
 
 # GLOBAL ROUTE
-# A new global route, with the flow's layer settings, gives the changed
-# nets their guides. The detailed router keeps the wires of every other
-# net through its first passes.
 # flow/route_pre.tcl also edits the flow's own global route arguments,
 # which this session does not use.
 set ::env(GLOBAL_ROUTE_ARGS) ""
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(GATHER_ROOT)/flow/route_pre.tcl
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $work/eco_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $work/eco_congestion.rpt
 foreach net $::route_gated_nets {
     $net setSigType CLOCK
 }
