@@ -33,13 +33,49 @@ foreach net [$block getNets] {
 # REPAIR
 # Setup and design repair run at SS only, with the slow role's derates. Hold
 # is repaired at each corner in turn under its own role.
+# Setup repair keeps the hold buffers: in r16 the worst setup paths ran
+# through buffers that hold at FF needs, and taking them out would leave
+# the next session to put them back where the setup paths share the net.
+# Hold repair uses plain buffers, whose delay at FF is close to the few ps
+# that such misses need.
 if {$role eq "slow"} {
     repair_design -verbose
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+
+    # CLOCK SLEW
+    # Design repair leaves clock nets alone. A clock net with a pin over
+    # 48 ps on the extracted parasitics gets its driver one size larger.
+    set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set upsized 0
+    foreach db_net [sta::find_all_clk_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= 48.0} {
+            continue
+        }
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+                continue
+            }
+            set index [lsearch -exact $ladder $size]
+            if {$index >= 0 && $index < [llength $ladder] - 1} {
+                $inst swapMaster [[ord::get_db] findMaster "[lindex $ladder [expr {$index + 1}]]$flavour"]
+                incr upsized
+            }
+        }
+    }
+    puts "eco: $corner: $upsized clock drivers made one size larger"
 }
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that the legalizer moves only what repair

@@ -34,6 +34,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 foreach net $::route_gated_nets {
     $net setSigType CLOCK
 }
+source $::env(GATHER_ROOT)/flow/route_trunk_guides.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $work/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
