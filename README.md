@@ -144,10 +144,17 @@ Open:
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
 Weaknesses found so far and not yet covered by a test:
-- three mutants survive because the ports cannot show them: extra reads
+- four mutants survive because the ports cannot show them: extra reads
   of a tracker record macro and of the descriptor SRAM (chip enable held
-  high) whose data is never used, and a change to the index unit's round
-  start that only a fourth or later lane would see (`LANES` is 3);
+  high) whose data is never used, a change to the index unit's round
+  start that only a fourth or later lane would see (`LANES` is 3), and a
+  slot status (`status_bits` in the assembly unit) that loads the status
+  of every emission instead of only an error status. That one differs
+  only when an OKAY emission follows a DESC or RANGE emission on the same
+  open slot. No traffic does this, because every group of a line carries
+  the line's status, a DESC or RANGE line has exactly one group, and the
+  status is cleared when the slot opens again. The sign-off proof of
+  equivalence runs out of time on it;
 - the four-state reset run covers both resets together from idle only;
   each reset alone and in mid-traffic is left to the bench;
 - the scan shift simulation covers shift only, with no capture cycle;
