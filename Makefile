@@ -100,9 +100,9 @@ route: grt
 # ECO ON THE ROUTED DATABASE: design, setup and hold repair at SS aged, hold
 # repair at FF fresh, a new global and detailed route, fill cells
 # Rerouting only the changed nets failed on r11 (flow/eco_route.tcl), so the
-# route session routes the whole block again. Until that is proven on a
-# full run, the stage passes the routed database on unchanged, and ECO=1
-# runs the repair and route sessions.
+# route session routes the whole block again. On r16 (run r17) that undid
+# the global-route stage's slew repair, so the stage passes the routed
+# database on unchanged, and ECO=1 runs the repair and route sessions.
 ECO ?= 0
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \

@@ -136,10 +136,14 @@ Open:
   trunk layers (151 runs over the stub limit, most of them escapes longer
   than 0.5 um within a pin's global-route cell) and the aged slack (the
   setup miss above) (r16);
-- the ECO stage's route session: on r11's routed database the detailed
-  router broke connectivity on the changed nets to the banks' write pins
-  and crashed, whether the guides came from a new global route or from
-  the database (r11), so `make` passes the routed database through;
+- the ECO stage: rerouting only the changed nets among finished routes
+  crashed the detailed router on r11. The route session now routes the
+  whole block again and completes (r17), but its new global route undoes
+  the global-route stage's slew repair: on r16's database the repair
+  sessions closed setup and slew in their own view, and after the reroute
+  sign-off read setup -33.0 ps on 22 endpoints and 100 slew pins at SS
+  (`runs/r17_eco_reroute.rst`). `make` passes the routed database through
+  unless `ECO=1`;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -196,8 +200,9 @@ else large should run beside it on a 48 GB machine.
 
 The ECO stage runs between detailed routing and fill. With `ECO=1` it
 repairs the routed database in three OpenROAD sessions (SS aged, FF fresh,
-reroute); its route session does not complete yet (r11), so by default the
-stage passes the routed database through.
+reroute of the whole block). It took 53 minutes on r16's database (r17),
+but the reroute undid the global-route stage's slew repair, so by default
+the stage passes the routed database through.
 
 ## Hand-off views
 
