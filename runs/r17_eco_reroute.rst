@@ -32,8 +32,7 @@ whole stage took 53 minutes.
 Result
 ------
 
-Sign-off's timing at SS aged in the functional mode, read from its
-reports before the run ended:
+Sign-off's figures:
 
 =========================================  ====================  ====================
 figure                                     r16                   r17
@@ -41,12 +40,22 @@ figure                                     r16                   r17
 setup at SS aged                           -27.8 ps, 64 endp.    -33.0 ps, 22 endp.
 worst setup path                           read_slot to          xbar data_q to bank
                                            fab_rsp_data          wdata_in
-pins over the slew limit, SS / TT / FF     2 / 0 / 0             100 / 16 / 13
+pins over the slew limit, SS / TT / FF     2 / 0 / 0             100 / 15 / 12
 hold, SS aged / FF                         +8.7 / +3.1 ps        +3.3 / +3.2 ps
 router markers after the last pass         0                     0
 =========================================  ====================  ====================
 
-The 22 setup misses are 16 bank ``wdata_in`` pins from the crossbar's
+Sign-off's verdict, with r16's pending rows in the run's clone and r11's
+``signoff.csv`` there:
+
+::
+
+    SIGNOFF FAIL gather (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
+    clocks  port_skew/func/SS/clk  0.058823 ns (at most 0.04545), u_tracker/memerr_pulse$_SDFF_PP0_/CLK
+                                   at 0.3138, mean 0.3726; 2 of 1194 port registers over
+    electrical  slew/func/SS  100 pins over; worst output2429/A 0.1507 ns (at most 0.1)
+
+``record`` failed only against r11's figures in that clone. The 22 setup misses are 16 bank ``wdata_in`` pins from the crossbar's
 ``data_q``, ``bc_sel_lo`` and ``bc_sel_hi`` and 6 ``read_slot`` to
 ``fab_rsp_data`` paths. The worst slews sit on the output ports' buffers
 (``output2429/A`` at 150.7 ps).

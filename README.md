@@ -141,8 +141,8 @@ Open:
   whole block again and completes (r17), but its new global route undoes
   the global-route stage's slew repair: on r16's database the repair
   sessions closed setup and slew in their own view, and after the reroute
-  sign-off read setup -33.0 ps on 22 endpoints and 100 slew pins at SS
-  (`runs/r17_eco_reroute.rst`). `make` passes the routed database through
+  sign-off read setup -33.0 ps on 22 endpoints, 100 slew pins at SS and
+  2 clk port registers over (`runs/r17_eco_reroute.rst`). `make` passes the routed database through
   unless `ECO=1`;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
