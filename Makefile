@@ -97,16 +97,17 @@ route: grt
 		-- "$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) do-5_2_route && \
 		    cp $(RESULTS)/5_2_route.odb $(ABS_BUILD)/routed.odb"
 
-# ECO ON THE ROUTED DATABASE: design, setup and hold repair at SS aged, hold
-# repair at FF fresh, a new global and detailed route, fill cells
-# Rerouting only the changed nets failed on r11 (flow/eco_route.tcl), so the
-# route session routes the whole block again. On r16 (run r17) that undid
-# the global-route stage's slew repair, so the stage passes the routed
-# database on unchanged, and ECO=1 runs the repair and route sessions.
+# ECO ON THE ROUTED DATABASE: design, setup and hold repair at SS aged, port
+# register skew and clock drivers at SS, hold repair at FF fresh, then every
+# wire removed and the block routed again, the changed nets on new guides
+# and every other net on the guides that its routes were made from (r17's
+# new global route for all nets undid the global-route stage's repair), and
+# fill cells. ECO=0 passes the routed database on unchanged.
 ECO ?= 0
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
 	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
+	ECO_SETUP_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
 ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl constraints/func.sdc
 

@@ -49,3 +49,98 @@ proc eco_summary {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# PORT REGISTER SKEW
+# Sign-off holds each clk register on a port path within 5% of the period
+# of the mean clock latency of all clk registers (clock gates and macros
+# aside), each latency taken midway between early and late arrival, as the
+# SDC's port budgets count it. In r16 one ungated port register
+# (u_tracker/memerr_pulse) came 58.6 ps before the mean at SS after
+# routing: its leaf's arrival on placement estimates had been within the
+# port chain's rounding of the goal. A port register that is early by more
+# than the limit less ECO_SKEW_MARGIN gets a buffer on its clock pin, one at
+# a time, until it is within the limit less twice the margin. A late one
+# cannot be mended here and is only named, as is an early one that starts
+# paths to more than 100 endpoints.
+# Port registers are those that an input port reaches, or that reach an
+# output port, through combinational cells, scan ports and the scan inputs
+# of the flops included: the functional mode checks SI, and memerr_pulse is
+# the first register of chain 5. The clocks and the asynchronous resets,
+# whose first synchronizer stages are crossings, are left out.
+proc eco_latency {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc eco_port_skew {} {
+    set margin $::env(ECO_SKEW_MARGIN)
+    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk aclk rst_n aresetn}} {
+            lappend inputs $port
+        }
+    }
+    set on_port_paths [dict create]
+    foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+        dict set on_port_paths [get_full_name $cell] 1
+    }
+    set sum 0.0
+    set count 0
+    set registers [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set sum [expr {$sum + [eco_latency $pin]}]
+        incr count
+        if {[dict exists $on_port_paths [get_full_name $cell]]} {
+            dict set registers [get_full_name $cell] $pin
+        }
+    }
+    if {[dict size $registers] == 0} {
+        utl::error FLW 135 "eco: no clk port registers found"
+    }
+    set mean [expr {$sum / $count}]
+    set buffer [get_lib_cells BUFx2_ASAP7_75t_L]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inserted 0
+    set early 0
+    dict for {name pin} $registers {
+        set latency [eco_latency $pin]
+        if {$latency - $mean > $limit - $margin} {
+            puts [format "eco: port register %s at %.1f ps after the mean of %.1f ps, over %.1f; not mended here" \
+                $name [expr {$latency - $mean}] $mean [expr {$limit - $margin}]]
+            continue
+        }
+        if {$mean - $latency <= $limit - $margin} {
+            continue
+        }
+        # A register whose output reaches hundreds of endpoints, as a reset
+        # synchronizer's does, keeps its clock: delaying it would delay every
+        # path that it starts.
+        set cell [get_cells -of_objects $pin]
+        set reach [llength [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -flat -endpoints_only]]
+        if {$reach > 100} {
+            puts [format "eco: port register %s at %.1f ps before the mean reaches %d endpoints; left alone" \
+                $name [expr {$mean - $latency}] $reach]
+            continue
+        }
+        incr early
+        set before $latency
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        for {set step 0} {$step < 4 && $mean - $latency > $limit - 2 * $margin} {incr step} {
+            insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_port_skew_buf -net_name eco_port_skew_net
+            incr inserted
+            set latency [eco_latency $pin]
+        }
+        puts [format "eco: port register %s from %.1f to %.1f ps before the mean of %.1f ps" \
+            $name [expr {$mean - $before}] [expr {$mean - $latency}] $mean]
+    }
+    puts [format "eco: %d clk port registers of %d, mean clock latency %.1f ps, limit %.1f ps; %d early, %d clock buffers inserted" \
+        [dict size $registers] $count $mean $limit $early $inserted]
+}

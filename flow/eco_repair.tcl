@@ -38,9 +38,12 @@ foreach net [$block getNets] {
 # the next session to put them back where the setup paths share the net.
 # Hold repair uses plain buffers, whose delay at FF is close to the few ps
 # that such misses need.
+# The margins cover the step from these parasitics to those of the new
+# detailed routes of the changed nets.
 if {$role eq "slow"} {
-    repair_design -verbose
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+    eco_port_skew
 
     # CLOCK SLEW
     # Design repair leaves clock nets alone. A clock net with a pin over
