@@ -107,9 +107,9 @@ ECO ?= 0
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
 	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
-	ECO_SETUP_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 \
+	ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
-ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl constraints/func.sdc
+ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_guides.tcl flow/eco_route.tcl constraints/func.sdc
 
 eco: route
 	@$(STAGE) eco --stamp $(STAMPS)/eco \
@@ -121,7 +121,9 @@ eco: route
 			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/repair_SS.log flow/eco_repair.tcl && \
 		    $(ECO_ENV) SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast ECO_INPUT=$(ECO_WORK)/repaired_SS.odb ECO_OUTPUT=$(ECO_WORK)/repaired_FF.odb \
 			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/repair_FF.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_INPUT=$(ECO_WORK)/repaired_FF.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb \
+		    $(ECO_ENV) ECO_INPUT=$(ECO_WORK)/repaired_FF.odb ECO_OUTPUT=$(ECO_WORK)/guided.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/guides.log flow/eco_guides.tcl && \
+		    $(ECO_ENV) ECO_INPUT=$(ECO_WORK)/guided.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb \
 			openroad -no_init -threads $(ROUTE_CORES) -exit -log $(ECO_WORK)/route.log flow/eco_route.tcl; \
 		    else cp $(ABS_BUILD)/routed.odb $(RESULTS)/5_2_route.odb; fi && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
