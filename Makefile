@@ -103,7 +103,7 @@ route: grt
 # and every other net on the guides that its routes were made from (r17's
 # new global route for all nets undid the global-route stage's repair), and
 # fill cells. ECO=0 passes the routed database on unchanged.
-ECO ?= 0
+ECO ?= 1
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
 	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
@@ -197,8 +197,10 @@ SIGNOFF_STEPS := signoff-command scan-check reset-netlist-check clock-slew-check
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-command: final
-	signoff run signoff/gather.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/gather.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS)
 
 scan-check: final
 	$(CHECK_TIME) python3 tb/scan_shift/run.py $(FINAL_DB) --selftest
