@@ -28,6 +28,7 @@ r14   169e3f9   3          sign-off    -33.0        -0.8      -3.9      0     1 
 r15   7760f56   3          sign-off    -35.2        -0.8      -5.7      0     2 router      16,738
 r16   6c4a134   3          sign-off    -27.8        -0.4      +8.7      0     0             17,041
 r17   0276208   3          ECO, sign.  -33.0        --        +3.3      --    0             --
+r18   c3951ae   3          ECO trial   -14.1        0.0       +3.0      --    0             --
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -68,7 +69,10 @@ r16 is ``make signoff`` from synthesis with the fixes of the causes
 read from r14 and r15; hold is met at every corner (+3.1 ps at FF), and
 its area is the cell check's (``r16_causes_fixed.rst``). r17 is the ECO
 stage with a whole-block reroute on r16's routed database; its figures
-are sign-off's timing reports (``r17_eco_reroute.rst``).
+are sign-off's timing reports (``r17_eco_reroute.rst``). r18 is the ECO
+stage that keeps unchanged nets' guides, run by hand on r16's routed
+database; its row is the stage's own SS view of the rerouted database
+(``r18_eco_guides_trial.rst``).
 
 ``signoff.csv`` is written by ``signoff run signoff/gather.toml --record``
 on r16's database, with r16's pending rows: SIGNOFF OPEN, 26 checks passed;
@@ -79,4 +83,5 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r07_clean_signoff.rst``, ``r07_trunk_layers.rst``, ``r08_port_balance.rst``,
 ``r09_gate_drive.rst``, ``r10_eco_trials.rst``, ``r11_gate_leaves.rst``,
 ``r12_register_arrays.rst``, ``r13_gate_enables.rst``, ``r14_new_synthesis.rst``,
-``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``.
+``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``,
+``r18_eco_guides_trial.rst``.
