@@ -1,4 +1,4 @@
-# Sourced by flow/eco_repair.tcl and flow/eco_route.tcl.
+# Sourced by flow/eco_repair.tcl and flow/eco_guides.tcl.
 
 # ONE CORNER, ITS OWN ROLE
 # Each repair session loads one corner, so that the long-life derates of
@@ -17,10 +17,7 @@ proc eco_load {database corner role} {
         read_liberty $view
     }
     read_db $database
-    set ::clock_tree_built 1
     set ::SIGNOFF_ROLE $role
-    read_sdc $::env(GATHER_SDC)
-    set_propagated_clock [all_clocks]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     foreach pattern $::env(DONT_USE_CELLS) {
         set cells [get_lib_cells -quiet $pattern]
@@ -34,12 +31,24 @@ proc eco_load {database corner role} {
 # Placement estimates come first, so that repair estimates the nets that it
 # changes. Without them it took those nets as bare wire loads, and setup TNS
 # fell from -35.6 to -1.0 ns with 301 cells resized (r07 trial).
+# The SDC is read once the parasitics are in: its port delays count from the
+# register nearest the mean clock arrival as timed when it is read. Read
+# before extraction (up to r19), it picked that register on wireless
+# timing, and the repair view read hold 3.5 ps better than sign-off on
+# r19's port paths (+2.6 ps against -0.9 ps at mem_rsp_data[103]).
 proc eco_extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $spef
     estimate_parasitics -placement
     read_spef $spef
+    eco_constrain
+}
+
+proc eco_constrain {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(GATHER_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 proc eco_summary {label} {
