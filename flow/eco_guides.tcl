@@ -5,20 +5,27 @@ eco_load $::env(ECO_INPUT) SS slow
 set block [ord::get_db_block]
 
 # NETS THAT REPAIR CHANGED
-# Each repair session lists the nets whose pins or cells it changed.
-set eco_changed [dict create]
-foreach corner {SS FF} {
-    set list $work/eco_${corner}_nets.txt
+# Each repair session lists the nets whose pins or cells it changed, and
+# those that must leave their old guides (wire-bound slew misses).
+proc eco_read_nets {list} {
     if {![file exists $list]} {
         utl::error FLW 132 "eco: $list not written by the repair session"
     }
+    set names [dict create]
     set handle [open $list]
     foreach name [split [string trim [read $handle]] \n] {
         if {$name ne ""} {
-            dict set eco_changed $name 1
+            dict set names $name 1
         }
     }
     close $handle
+    return $names
+}
+set eco_changed [dict create]
+set eco_forced [dict create]
+foreach corner {SS FF} {
+    set eco_changed [dict merge $eco_changed [eco_read_nets $work/eco_${corner}_nets.txt]]
+    set eco_forced [dict merge $eco_forced [eco_read_nets $work/eco_${corner}_new_guides.txt]]
 }
 
 # The flow's route scripts run at this level too, so this session's own
@@ -33,8 +40,9 @@ foreach corner {SS FF} {
 # resized in place. In the first trial of this session on r16 (r18), the
 # nets of resized cells took new guides as well, and one of them,
 # u_xbar/net37728 to a bank write data gate, came back 6.5 fF heavier and
-# cost 18 ps. Nets that repair made, and nets with a pin outside their old
-# guides, are routed globally anew.
+# cost 18 ps. Nets that repair made, nets with a pin outside their old
+# guides, and wire-bound nets whose loads miss the slew limit are routed
+# globally anew.
 proc eco_guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -80,7 +88,8 @@ foreach net [$block getNets] {
     set name [$net getName]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     set guides [eco_guides $net]
-    if {[llength $guides] > 0 && (![dict exists $eco_changed $name] || [eco_guides_reach $net $guides])} {
+    if {[llength $guides] > 0 && ![dict exists $eco_forced $name]
+        && (![dict exists $eco_changed $name] || [eco_guides_reach $net $guides])} {
         dict set eco_kept $name $guides
         incr eco_kept_guides [llength $guides]
         if {[dict exists $eco_changed $name]} {

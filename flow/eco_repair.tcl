@@ -128,8 +128,9 @@ foreach name $changed {
 # wire-bound: in r07 such nets ran up to 233 um of wire with 173 vias for
 # a 40 um spread of pins, detoured through the crowded assembly slots.
 # Repair sees them by their Steiner estimate and leaves them, so they are
-# rerouted.
-set wire_bound 0
+# rerouted, on new guides (flow/eco_guides.tcl): their old guides would
+# give them their old routes again.
+set wire_bound [dict create]
 if {$role eq "slow"} {
     set report $work/eco_${corner}_slew.rpt
     report_check_types -max_slew -violators > $report
@@ -148,11 +149,8 @@ if {$role eq "slow"} {
             continue
         }
         set name [$net getName]
-        if {[dict exists $nets $name]} {
-            continue
-        }
         dict set nets $name 1
-        incr wire_bound
+        dict set wire_bound $name 1
     }
     close $in
 }
@@ -177,7 +175,10 @@ foreach name [dict keys $nets] {
 set out [open $work/eco_${corner}_nets.txt w]
 puts $out [join [dict keys $nets] \n]
 close $out
-puts "eco: $corner: [llength $changed] cells added or changed, $removed removed, [dict size $nets] nets to reroute, $wire_bound of them for slew at their loads"
+set out [open $work/eco_${corner}_new_guides.txt w]
+puts $out [join [dict keys $wire_bound] \n]
+close $out
+puts "eco: $corner: [llength $changed] cells added or changed, $removed removed, [dict size $nets] nets to reroute, [dict size $wire_bound] of them for slew at their loads"
 
 eco_summary "$corner after repair"
 write_db $::env(ECO_OUTPUT)

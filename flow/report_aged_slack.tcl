@@ -29,6 +29,42 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
     read_liberty [lindex $macro_libs end]
 }
 read_db $database
+
+# PARASITICS
+# They come before the SDC: its port delays count from the register nearest
+# the mean clock arrival as timed when it is read, as at sign-off. Read the
+# other way round (up to r19), the report read hold at SS aged 3.5 ps better
+# than sign-off on input paths (+2.6 ps against -0.9 ps).
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set spef_variable [expr {$role eq "fast" ? "SPEF_FAST" : "SPEF_SLOW"}]
+set block [ord::get_db_block]
+if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
+    set spef $::env($spef_variable)
+    if {$selftest} {
+        set partial $build/aged_slack_selftest.spef
+        exec awk {/^[*]D_NET/ {count++} count > 1000 {exit} {print}} $spef > $partial
+        set spef $partial
+    }
+    read_spef $spef
+    set parasitics "SPEF $spef"
+    if {$selftest} {
+        file delete $partial
+    }
+} elseif {[grt::have_detailed_route $block]} {
+    set spef $build/aged_slack_${mode}_${corner}.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    set parasitics "OpenRCX extraction of the detailed routes"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "estimate from the global routes"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimate from placement"
+}
+
 # Port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -72,37 +108,6 @@ if {$cell_late eq ""} {
 } elseif {$role eq "slow" && $cell_late <= 1.05} {
     lappend failures "late cell derate $cell_late has no end-of-life factor"
     lappend failed derates
-}
-
-# PARASITICS
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set spef_variable [expr {$role eq "fast" ? "SPEF_FAST" : "SPEF_SLOW"}]
-set block [ord::get_db_block]
-if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
-    set spef $::env($spef_variable)
-    if {$selftest} {
-        set partial $build/aged_slack_selftest.spef
-        exec awk {/^[*]D_NET/ {count++} count > 1000 {exit} {print}} $spef > $partial
-        set spef $partial
-    }
-    read_spef $spef
-    set parasitics "SPEF $spef"
-    if {$selftest} {
-        file delete $partial
-    }
-} elseif {[grt::have_detailed_route $block]} {
-    set spef $build/aged_slack_${mode}_${corner}.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set parasitics "OpenRCX extraction of the detailed routes"
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "estimate from the global routes"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimate from placement"
 }
 
 # NETS WITHOUT PARASITICS
