@@ -29,6 +29,7 @@ r15   7760f56   3          sign-off    -35.2        -0.8      -5.7      0     2 
 r16   6c4a134   3          sign-off    -27.8        -0.4      +8.7      0     0             17,041
 r17   0276208   3          ECO, sign.  -33.0        --        +3.3      --    0             --
 r18   c3951ae   3          ECO trial   -14.1        0.0       +3.0      --    0             --
+r19   85d8dd2   3          sign-off    -4.9         -0.0      -0.9      0     0             17,051
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -72,11 +73,15 @@ stage with a whole-block reroute on r16's routed database; its figures
 are sign-off's timing reports (``r17_eco_reroute.rst``). r18 is the ECO
 stage that keeps unchanged nets' guides, run by hand on r16's routed
 database; its row is the stage's own SS view of the rerouted database
-(``r18_eco_guides_trial.rst``).
+(``r18_eco_guides_trial.rst``). r19 is ``make route`` on ``129a7db`` and
+then ``make signoff`` with the ECO stage on ``85d8dd2`` in the same clean
+clone, the earlier stages kept by their stamps; its figures are sign-off's
+(``r19_eco_through_signoff.rst``).
 
-``signoff.csv`` is written by ``signoff run signoff/gather.toml --record``
-on r16's database, with r16's pending rows: SIGNOFF OPEN, 26 checks passed;
-open are slack, clocks and electrical.
+``signoff.csv`` is written by the sign-off run of r19's ``make signoff``
+with ``SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 26 checks passed; failed are
+slack (hold at SS aged, 0.9 ps, not on the pending list of that run) and
+clocks (only its stale port skew row), and electrical is open.
 
 Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``, ``r04_clock_tree.rst``,
 ``r05_first_signoff.rst``, ``r06_clock_gate_clones.rst``,
@@ -84,4 +89,4 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r09_gate_drive.rst``, ``r10_eco_trials.rst``, ``r11_gate_leaves.rst``,
 ``r12_register_arrays.rst``, ``r13_gate_enables.rst``, ``r14_new_synthesis.rst``,
 ``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``,
-``r18_eco_guides_trial.rst``.
+``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``.
