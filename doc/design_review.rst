@@ -103,7 +103,12 @@ Findings of the first review
        bank's ``wclk`` at the registers that write it is proposed and not
        yet run. r16 at sign-off: 14 of the 64 endpoints that miss setup
        are ``wdata_in`` pins, from ``bc_sel`` and ``data_q`` in the
-       crossbar, none of them the worst (-27.8 ps, ``read_slot``). Open.
+       crossbar, none of them the worst (-27.8 ps, ``read_slot``). r19,
+       after the ECO stage's repair and reroute: the only three setup
+       misses are ``wdata_in`` pins from the crossbar's ``bc_sel_lo``
+       registers, worst -4.9 ps; the repair left +10 ps in its view and
+       the reroute of the changed nets took up to 14.9 ps back (r18: one
+       net to a bank write-data gate came back 6.5 fF heavier). Open.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -129,8 +134,9 @@ Findings of the first review
        routing in 44 minutes with one marker left at the west edge, away
        from the bank channel. r16: routed clean after nine detailed
        passes in 45 minutes (39.8 GB at its peak), with no marker left
-       anywhere. Met for routing; the channel's own density was not
-       measured.
+       anywhere. r19: clean after eight passes (40.4 GB), and the ECO
+       stage's reroute of the whole block clean after ten (38.0 GB). Met
+       for routing; the channel's own density was not measured.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
@@ -155,7 +161,9 @@ Findings of the first review
        aged. r11 (r08's chain on the new tree, routed and extracted):
        met at both ends of the window, worst +3.7 ps (FF, clk to aclk at
        the late end) and +33.1 ps at SS aged. r16: met at both ends,
-       worst +3.1 ps at FF (clk to aclk) and +31.1 ps at SS aged. Met.
+       worst +3.1 ps at FF (clk to aclk) and +31.1 ps at SS aged. r19,
+       after the ECO stage: met at both ends, worst +4.8 ps at FF (clk to
+       aclk at the late end) and +32.2 ps at SS aged. Met.
 
 Later cases
 -----------

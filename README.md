@@ -8,7 +8,7 @@ share a memory line into one fetch, places the returned bytes into an
 assembly buffer and returns the finished line. It is hardened flat on ASAP7
 at 1.1 GHz (SS, 0.63 V, 100 C, long-life view) with 11 SRAM macros.
 
-![Final layout, cells coloured by unit (run r16)](runs/r16_final.png)
+![Final layout, cells coloured by unit (run r19)](runs/r19_final.png)
 
 The design is described in `doc/spec.rst` (the specification, with its
 floorplan and clocking) and `doc/interface.rst` (ports, registers and
@@ -24,81 +24,74 @@ Floorplan section). The RTL was frozen at commit `e04fc4e`; the tracker's
 clock-gate enables were changed after r11 with r07's timing report as
 their reason (`git log rtl/`).
 
-Figures are from run r16 unless the row says otherwise: one `make
-signoff` from synthesis on `6c4a134` in a clean build folder
-(`runs/r16_causes_fixed.rst`). The SRAM macros have a typical-only view,
+Figures are from run r19 unless the row says otherwise: `make route` on
+`129a7db` and then `make signoff` with the ECO stage on `85d8dd2`, in one
+clean clone whose earlier stages were kept by their stamps
+(`runs/r19_eco_through_signoff.rst`). The SRAM macros have a typical-only view,
 so power, IR drop and every timing figure that crosses a macro are
 estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -27.8 ps, TNS -0.44 ns (64 endpoints) | r16 | missed |
-| hold at FF and SS | no violation | +3.1 ps (FF), +8.7 ps (SS aged), +14.8 ps (TT) | r16 | met |
-| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r16 sign-off | met |
-| line return | at most 9 cycles | 9 (`+test=latency`) | r16 sign-off | met |
-| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check), at `LANES` = 3 | r16 | missed |
-| SLVT share | at most 25% | 19.2% of cells, 15.9% of cell area | r16 | met |
+| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -4.9 ps, TNS -9.1 ps (3 endpoints, bank write paths, R8) | r19 | missed |
+| hold at FF and SS | no violation | -0.9 ps at SS aged (2 inputs), +1.7 ps (FF), +11.3 ps (TT) | r19 | missed at SS |
+| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r19 sign-off | met |
+| line return | at most 9 cycles | 9 (`+test=latency`) | r19 sign-off | met |
+| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check; 125,004 placed), at `LANES` = 3 | r19 | missed |
+| SLVT share | at most 25% | 19.3% of cells, 16.0% of cell area | r19 | met |
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r07 placement | met |
-| coverage | 90% of lines and branches | 99.4% and 98.9% | r16 sign-off | met |
-| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r16 sign-off | met |
-| clock slew | at most 50 ps at every clock pin | TT met (sign-off); own check at SS: 1 pin over, `u_xbar/bc_gate/u_icg_clone_9/CLK` at 50.1 ps; FF met | r16 | missed at SS |
-| port register skew | within 45.5 ps of the mean | 58.6 ps at SS, 1 of 1,194 clk port registers over (`u_tracker/memerr_pulse`); TT, FF and aclk met | r16 | missed |
-| data slew | at most 100 ps | 2 pins over at SS (worst 104.6 ps); TT and FF met | r16 | missed |
-| clock trunks on M6 and M7 | every trunk run | 151 runs over the stub limit on tree buffer nets (110 long escapes at a pin, 41 runs away from pins; r15: 283); aclk chain and port chains clean | r16 | missed |
-| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r16 | met (estimate) |
-| routing | no router violation, open or short | clean after 9 detailed passes | r16 | met |
-| DRC | no error beyond a stock block's | clean | r16 | met |
-| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r16 | met |
-| power | recorded | 126.1 mW | r16 | estimate |
-| detailed routing | within a session, well below 48 GB | 44 min 53 s on 12 threads, 39.8 GB at its peak | r16 | met |
+| coverage | 90% of lines and branches | 99.4% and 98.9% | r19 sign-off | met |
+| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r19 sign-off | met |
+| clock slew | at most 50 ps at every clock pin | 28.5 ps at TT (sign-off); own check: every clock pin within 50 ps at SS and FF in both modes | r19 | met |
+| port register skew | within 45.5 ps of the mean | 43.0 ps at SS, 27.2 ps at TT, 19.2 ps at FF; none of 1,194 clk port registers over; aclk met | r19 | met |
+| data slew | at most 100 ps | 1 pin over at SS (`wire51151/A`, 106.6 ps); TT and FF met | r19 | missed |
+| clock trunks on M6 and M7 | every trunk run | 152 runs over the stub limit on tree buffer nets (115 long escapes at a pin, 37 runs away from pins); aclk chain and port chains clean | r19 | missed |
+| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r19 | met (estimate) |
+| routing | no router violation, open or short | clean after 8 passes (route stage) and 10 (ECO stage) | r19 | met |
+| DRC | no error beyond a stock block's | clean | r19 | met |
+| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r19 | met |
+| power | recorded | 126.3 mW | r19 | estimate |
+| detailed routing | within a session, well below 48 GB | about 37 min on 12 threads, 40.4 GB at its peak (ECO stage's router 38.0 GB) | r19 | met |
 
 The run table and the records of each run are in `runs/`, and every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
-The design is not signed off. Its last whole run, r16 (`make signoff` on
-`6c4a134`), gives SIGNOFF OPEN with r16's pending rows and `--record`
-(SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` comes from that
-run). Open at SS aged are setup (-27.8 ps on 64 endpoints), one
-clk port register (`u_tracker/memerr_pulse`, 58.6 ps early against
-45.5 ps) and two pins' slew, each in `signoff/pending` with its figure
-and cause. Routing, LVS, DRC, hold at every corner, the `rtl` comparison,
-gate-level simulation, power and IR pass. Among the own checks the scan
-shift through all 16 chains, the four-state reset on the netlist and the
-cell check pass; the clock slew at SS (one pin at 50.1 ps), the trunk
-layers (151 runs over the stub limit) and the aged slack (setup in the
-functional mode at SS) fail.
+The design is not signed off, and release 1.0 has not been made. Its last
+whole run, r19 (`runs/r19_eco_through_signoff.rst`), gives SIGNOFF FAIL,
+26 checks passed: at SS aged, setup misses by 4.9 ps on 3 bank write
+paths (R8), hold by 0.9 ps on 2 memory inputs, and one pin's slew by
+6.6 ps, and the `clocks` check failed only on its pending row for port
+skew, which r19 closed. `runs/signoff.csv` comes from that run. Routing,
+LVS, DRC, port register skew and clock slew at every corner, the `rtl`
+comparison, gate-level simulation, power and IR pass. Among the own checks
+the scan shift through all 16 chains, the four-state reset on the netlist,
+the clock slew at SS and FF and the cell check pass; the trunk layers
+(152 runs over the stub limit) and the aged slack (the functional mode at
+SS aged) fail. Every miss stands in `signoff/pending` with its figure and
+cause.
 
-r14 and r15 (`runs/r14_new_synthesis.rst`, `runs/r15_right_netlist.rst`)
-took the current RTL and synthesis through sign-off. r14's final netlist
-was wrong: the re-stitch of the scan chains by clock arrival after the tree
-(`flow/scan_order.tcl`) left a net under the name of the `scan_out[2]`
-port, the written netlist joined the two, and gate-level simulation,
-`equiv` and `structure` failed. The re-stitch now renames that net, and
-r15 passed all three, the scan shift and the `rtl` comparison. r16 then
-fixed the causes read from r14 and r15:
-- the scan enable tree, whose leaves of up to 40 flops and die-long upper
-  nets held about 2,000 of the 2,519 pins over the slew limit, now has
-  leaves of at most 28 pins, repeaters every 40 um and a port buffer;
-- the scan chains' ends, which are port registers in the functional mode
-  and sat at the tree's extremes (all 14 clk port registers over the
-  skew limit at SS), now sit next to the port registers' mean arrival;
-- design repair after global routing aims 25% under the slew limit and
-  runs again after hold repair, and that hold repair uses plain buffers
-  with a 10 ps margin, since its delay cells (HB4xp67, 135 ps at SS) had
-  overshot misses of a few ps at FF on 30 memory inputs;
-- the detailed router runs up to pass 20 instead of 6, and cleared its
-  last markers at pass 9;
-- the clock trunk guides are lifted to M6 and M7 after global routing, and
-  the clock gate ladder goes on to ICGx8DC.
+r19 is the first whole run through the ECO stage on the routed database.
+The stage repairs at SS aged and at FF fresh with one corner a session,
+mends early port registers by a buffer on their clock pin, and routes the
+block again with every net that repair left alone on the guides that its
+route was made from (`runs/r18_eco_guides_trial.rst`); that took setup
+from -26.1 ps to -4.9 ps and closed port skew and clock slew. The last
+misses came from two faults of the stage's repair view, both fixed after
+r19 and not yet through a whole run: it read the SDC before the
+parasitics, so its port delays counted from another register than
+sign-off's (hold +2.6 ps in its view against -0.9 ps), and a wire-bound
+slew net that it sent to be rerouted kept its old guides. The project's
+aged slack report had the same SDC order and printed hold +2.6 ps in
+r19; it now reads sign-off's -0.9 ps.
 
-The worst setup paths left start at `u_assembly/read_slot[0]`, behind a
-BUFx2 that the global-route stage's hold repair put on the net shared with
-the setup path. That repair runs under the fast role's derates with both
-corners loaded, which read SS setup about 6% of the launch path better
-than sign-off; the tree stage's hold repair still frees the HB4xp67 delay
-cells (114 ps on `mem_req_ready` to `mem_req_valid`).
+The runs before r19 are in `runs/`: r14 and r15 took the current RTL and
+synthesis through sign-off, r16 fixed the causes read from them (scan
+enable tree, scan chain ends at the port registers' mean arrival, repair
+with a slew margin after global routing, a longer detailed route, lifted
+trunk guides), and r17 and r18 were trials of the ECO stage on r16's
+routed database.
 
 Closed:
 - specification, interface, review table and reference model;
@@ -112,38 +105,35 @@ Closed:
   to 47, two memory lines that differ only in that bit within one line, so
   a coalescer line compare that loses the bit fails the bench by its data.
   The sign-off's faults check keeps this for bit 40
-  (`tests/faults/line_compare_bit40.patch`, passed in r16's sign-off); the
+  (`tests/faults/line_compare_bit40.patch`, passed in r19's sign-off); the
   same fault at each of bits 24 to 47 was run once on the bench of this
   change and failed the patterns run every time, where the bench with the
   earlier image, which repeated every 2^24 bytes, passed all 24;
 - register arrays mapped to flip-flops before synthesis
   (`flow/synth_memories.tcl`), so that the `rtl` comparison pairs every
   register (r15, r16);
-- the four-state reset simulation, in CI on the RTL and on the r16 netlist;
-- the scan shift simulation through all 16 chains on the r16 netlist;
-- routing, LVS and hold at every corner (r16);
+- the four-state reset simulation, in CI on the RTL and on the r19 netlist;
+- the scan shift simulation through all 16 chains on the r19 netlist;
+- routing, LVS and DRC (r19), and hold at every corner in r16;
+- port register skew at every corner and clock slew at SS, TT and FF (r19);
 - the clk and aclk crossings' hold at both ends of the window (R10);
 - constraints for the `func` and `shift` modes, the long-life view, and the
   flow from synthesis to GDS, with `make signoff` and the project's own
   checks.
 
 Open:
-- setup at SS aged (-27.8 ps, 64 endpoints, r16): hold buffers on nets
-  that setup paths share, placed under the fast role's derates, and the
-  bank write paths (R8);
-- one clk port register at SS and two pins' slew at SS (r16);
-- among the own checks, the clock slew at SS (one pin at 50.1 ps), the
-  trunk layers (151 runs over the stub limit, most of them escapes longer
-  than 0.5 um within a pin's global-route cell) and the aged slack (the
-  setup miss above) (r16);
-- the ECO stage: rerouting only the changed nets among finished routes
-  crashed the detailed router on r11. The route session now routes the
-  whole block again and completes (r17), but its new global route undoes
-  the global-route stage's slew repair: on r16's database the repair
-  sessions closed setup and slew in their own view, and after the reroute
-  sign-off read setup -33.0 ps on 22 endpoints, 100 slew pins at SS and
-  2 clk port registers over (`runs/r17_eco_reroute.rst`). `make` passes the routed database through
-  unless `ECO=1`;
+- setup at SS aged (-4.9 ps, 3 endpoints, r19): the bank write paths from
+  the crossbar's `bc_sel_lo` registers (R8), where the reroute of the
+  changed nets took back up to 14.9 ps of the repair's 10 ps margin;
+- hold at SS aged (-0.9 ps on 2 memory inputs) and one pin's slew at SS
+  (106.6 ps), r19, each from a fault of the ECO stage fixed after r19;
+- the trunk layers (152 runs over the 0.5 um stub limit, r19). Three
+  attempts have missed them: the clock layer range for the trunk nets
+  (r05 to r07), the gated subtrees routed as signals so that only the main
+  trees keep M6 and M7 (r11), and the trunk guides lifted to M6 and M7
+  outside the pin cells (r16). What remains are escapes within a pin's
+  global-route cell, which the guides leave open from M1 to M5;
+- the aged slack report fails with the setup and hold misses above;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -190,19 +180,22 @@ at every clock-tree pin, the trunk report, the aged slack report and the
 SLVT share, outline and starting utilization. Only SIGNOFF PASS from the
 sign-off command is signed off.
 
-In r16, from synthesis in a clean build folder on 8 threads, the whole
-`make signoff` took 2 h 45 min: synthesis 4 minutes, floorplan 1,
-placement and its checks 14, the clock tree 14, global route with its
-repairs 41, detailed routing 45 on 12 threads (39.8 GB at its peak), the
-final stage 6, the sign-off command 21 minutes with `-j 8` and the own
-checks 14. Detailed routing needs about 40 GB of memory, so nothing
-else large should run beside it on a 48 GB machine.
+In r19, on 8 threads in a clean clone, synthesis took 4 minutes,
+floorplan 1, placement and its check 12, the clock tree 12, global route
+with its repairs 36, detailed routing about 37 on 12 threads (40.4 GB at
+its peak), the ECO stage 49 (its router 36 minutes, 38.0 GB), the final
+stage 5, and sign-off with the own checks about 1 h 50 min. Detailed
+routing needs about 40 GB of memory, so nothing else large should run
+beside it on a 48 GB machine.
 
-The ECO stage runs between detailed routing and fill. With `ECO=1` it
-repairs the routed database in three OpenROAD sessions (SS aged, FF fresh,
-reroute of the whole block). It took 53 minutes on r16's database (r17),
-but the reroute undid the global-route stage's slew repair, so by default
-the stage passes the routed database through.
+The ECO stage runs between detailed routing and fill (`ECO=0` passes the
+routed database through). It repairs the routed database in two OpenROAD
+sessions, each with one corner under its own role's derates: design,
+setup with a 10 ps margin, port register skew, clock drivers and hold at
+SS aged, then hold at FF fresh. A third session removes every wire and
+gives new guides only to the nets that repair made or moved out of their
+guides and to wire-bound slew nets; every other net gets its old guides
+back. A fourth session routes the block in detail.
 
 ## Hand-off views
 
