@@ -12,27 +12,23 @@ and ordering rules are given in the interface document (Gather unit
 interface), and the function and clocking in the specification (Gather unit
 specification).
 
-The block is not signed off. Its latest run is r16 (``make signoff`` from
-synthesis on ``6c4a134``), whose sign-off figures and open items are in the
-README and in ``runs/r16_causes_fixed.rst``. The figures below come from
-r11 unless a row names another run. r11 kept r07's synthesis, floorplan and
-placement, whose inputs are those of ``7b67812``, and ran the clock tree,
-routing, final and sign-off stages of the flow of ``6f04426`` on them. The
-constraints, floorplan script and power grid script have not changed since,
-and r16's final database has the same pin shapes and macro places as r11's
-(both read with odb), so the outline, pins, macros, port budgets and power
-grid below hold for r16 too. r14 to r16 carry two changes that r11 does not: the tracker's
-clock-gate enables are taken from registers (``8e56a7b``), and register
-arrays are mapped to flip-flops before synthesis (``474fe79``). The SRAM
-macros have only a typical view, so power, IR drop and every timing figure
-through a macro are estimates.
+The block is not signed off. Its latest run is r19 (``make route`` on
+``129a7db``, then ``make signoff`` with the ECO stage on ``85d8dd2``, in one
+clean clone), whose sign-off figures and open items are in the README and
+in ``runs/r19_eco_through_signoff.rst``. The figures below come from r19
+unless a row names another run. The constraints, floorplan script and
+power grid script are those of r11 and r16, and r19's final database has
+the same pin shapes (1,290) and macro places (11) as r16's, which had the
+same as r11's and r07's (each pair read with odb). The SRAM macros have only
+a typical view, so power, IR drop and every timing figure through a macro
+are estimates.
 
 Outline
 -------
 
 The outline was fixed at RTL freeze (commit ``e04fc4e``). Its derivation is
 in the specification, section Floorplan. The RTL has changed once since, in
-the tracker's clock-gate enables after r11, which r14 to r16 placed and
+the tracker's clock-gate enables after r11, which r14 to r19 placed and
 routed in the same outline.
 
 =====================  ==========================================
@@ -43,7 +39,7 @@ die                    151.74 x 227.61 um (34,537.5 um2), origin at
 core                   1.08 um (four rows) inside the die on every
                        side, 149.58 x 225.45 um
 shape                  rectangle, width to height 2:3
-starting utilization   51.8% (r11's cell check), against the
+starting utilization   51.8% (the cell check, r11 to r19), against the
                        specification's 52%
 signal layers          M1 to M7
 power layers           M8 and M9, with the supply pins on M9
@@ -54,10 +50,9 @@ the east edge, AXI4-Lite on the south edge, and clocks, resets and test on
 the north edge. The repository states no other allowed orientation for the
 eight instances, and every figure here is for the block as drawn (R0).
 
-The macros sit as follows in r11's final database (read with OpenROAD's
-Python interface, odb). Every macro has the same master, orientation and
-place as in r07's final database, since r11 kept r07's floorplan and
-placement.
+The macros sit as follows in the final database of r11 (read with
+OpenROAD's Python interface, odb). Every macro has the same master,
+orientation and place in the final databases of r07, r16 and r19.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +89,7 @@ touches the die edge.
 
 The positions below are pin centres along the edge, read from the block
 terminals of r11's final database. There are 1,271 signal pins. Every pin
-shape, the supply straps included, equals r07's (both databases read with
+shape, the supply straps included, equals r07's, r16's and r19's (read with
 odb).
 
 West edge, fabric link (560 pins, y in um):
@@ -263,7 +258,7 @@ Scan shift mode (``constraints/shift.sdc``), both clocks at 10 ns:
 In shift mode the resets are also bounded by one shift period (10 ns) with
 ``-ignore_clock_latency`` and have no hold check, as in the functional mode.
 Every input is driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF. The sign-off judges the SDC
-against the specification's budgets, and it passed in r11.
+against the specification's budgets, and it passed in r11 to r19.
 
 The SDC files are written for this repository's flow and sign-off. Each one
 stops unless ``SIGNOFF_ROLE`` is set (slow, typical or fast), reads the
@@ -289,10 +284,10 @@ aligned at time zero, carries the window as a source latency of -25 ps
 clocks as synchronous. Uncertainty is 30 ps for setup and 8 ps for hold on
 both clocks. There are no asynchronous clocks. The only paths between the
 clocks are the configuration unit's request and acknowledge registers and the
-clk-domain reset state (specification, section Units and pipeline). In r11
-they met hold at both ends of the window, worst +3.7 ps at FF fresh (clk to
-aclk at the late end) and +33.1 ps at SS aged (the project's aged slack
-report). r07 had +12.5 ps and +51.4 ps.
+clk-domain reset state (specification, section Units and pipeline). In r19
+they met hold at both ends of the window, worst +4.8 ps at FF fresh (clk to
+aclk at the late end) and +32.2 ps at SS aged (the project's aged slack
+report). r11 had +3.7 ps and +33.1 ps.
 
 Each port is timed on one clock. ``fab_*``, ``mem_*``, ``rst_n`` and scan
 chains 0 to 14 are on ``clk``. ``cfg_*``, ``aresetn`` and scan chain 15 are
@@ -302,24 +297,27 @@ middle of the north edge.
 Both trees are built inside the block, from the ``clk`` and ``aclk`` pins
 alone, and every clock gate with more than 8 registers drives one level of
 leaf buffers. Their mean arrival at the registers and the spread of the port
-registers about it were, at r11's sign-off:
+registers about it were, at r19's sign-off:
 
 ======  ===============  ===============  ==========================  ==========================
 corner  clk mean         aclk mean        clk port registers,         aclk port registers,
         arrival          arrival          widest from the mean        widest from the mean
                                           (limit 45.5 ps)             (limit 90.9 ps)
 ======  ===============  ===============  ==========================  ==========================
-SS      378.4 ps         344.2 ps         71.8 ps, 14 of 1,196 over   82.7 ps, none of 102 over
-TT      271.9 ps         249.5 ps         49.1 ps, 6 over             62.6 ps, none over
-FF      216.9 ps         201.2 ps         37.6 ps, none over          52.4 ps, none over
+SS      373.7 ps         342.5 ps         43.0 ps, none of 1,194 over  56.2 ps, none of 101 over
+TT      268.8 ps         247.9 ps         27.2 ps, none over          41.7 ps, none over
+FF      214.4 ps         199.7 ps         19.2 ps, none over          34.3 ps, none over
 ======  ===============  ===============  ==========================  ==========================
 
 Because the budgets count from the mean arrival, these means are the
 block's clock insertion as the budgets see it, and a port register that lies
 away from the mean takes that difference from the budget. The widest clk port
-register is ``u_index/engine_done[0]``, which is early (306.6 ps against a
-mean of 378.4 ps at SS). The clk spread is open at SS and TT (see Open
-items). In r07 it was 98.9 ps at SS, with 107 of 1,195 over.
+register is the reset synchronizer's last stage, ``u_clk_reset_sync/stage_last``,
+which is early (330.7 ps against a mean of 373.7 ps at SS). The ECO stage
+puts a buffer on the clock pin of a port register that comes more than
+40.5 ps before the mean, as it did for ``u_tracker/memerr_pulse`` (58.5 ps
+early before it). r11 had 71.8 ps at SS with 14 over, and r07 98.9 ps with
+107 over.
 
 Resets
 ------
@@ -371,18 +369,18 @@ During shift, ``test_mode`` and ``scan_en`` are both 1, and both clocks run at
 gate is open while it is 1. ``test_mode`` is 1 in every test mode and 0 in
 functional operation.
 
-The chains of r11, from the project's scan shift simulation on the final
+The chains of r19, from the project's scan shift simulation on the final
 netlist, which passed on all 16:
 
 =======================================  =====  ======  ================================
 chains                                   clock  length  ``scan_out`` against ``scan_in``
 =======================================  =====  ======  ================================
-0, 3, 7, 11                              clk    986     true
-1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14      clk    987     inverted
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13          clk    986     true
+2, 5, 8, 11, 14                          clk    987     inverted
 15                                       aclk   114     true
 =======================================  =====  ======  ================================
 
-The chains hold 14,915 flops in all. Chain lengths and polarities follow the
+The chains hold 14,909 flops in all. Chain lengths and polarities follow the
 stitch of each run, so a new run can change them. The SDC has no capture
 mode, so the switch of ``scan_en`` between shift and capture is not timed,
 and the scan simulation covers shift only, with no capture cycle.
@@ -391,7 +389,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, in one voltage
-domain, with no power switch. The long-life Liberty of r11 gives these
+domain, with no power switch. The long-life Liberty gives these
 corner conditions (``nom_voltage`` and ``nom_temperature``, read from the
 files):
 
@@ -422,35 +420,35 @@ M9       straps 1.6 um wide, 1.6 um apart, a pair every 16 um, which
          are the block's supply pins
 =======  ===============================================================
 
-In r11's final database the supply pins are 19 vertical M9 straps from
+In the final database (r11 to r19) the supply pins are 19 vertical M9 straps from
 y = 1.07 to 226.54 um, each 1.6 um wide: ``VSS`` at x = 4.28 + 16k um
 (k = 0 to 9) and ``VDD`` at x = 7.48 + 16k um (k = 0 to 8). The chip's grid
-connects to these straps. The sign-off's grid check passed in r11 (each
+connects to these straps. The sign-off's grid check passed in r19 (each
 supply net is in one piece and can be fed from outside).
 
 The specification allows a static drop of 3% on each rail. For the analysis
 the macros draw the specification's powers: 4 mW for the 64x256 SRAM, 2 mW for
 each 64x64 bank and 2.5 mW for each 128x64 record SRAM.
 
-r11's sign-off measured the static drop with the supply fed over the M9
+r19's sign-off measured the static drop with the supply fed over the M9
 straps (9 on ``VDD``, 10 on ``VSS``):
 
 ======  ==============  ==================================
 rail    drop            worst at
 ======  ==============  ==================================
 VDD     1.11% (7.8 mV)  ``u_assembly/u_bank[1]`` macro
-VSS     1.01% (7.1 mV)  ``u_assembly/u_bank[6]`` macro
+VSS     1.11% (7.8 mV)  the clock buffer ``macro_clkbuf_10_split``
 ======  ==============  ==================================
 
 Both are estimates, because the macros have typical-only views and draw the
-specification's powers. The worst drop is at the bank macros, as it was in
-every earlier analysis. r05's sign-off read 5.59% on ``VDD`` with a grid
+specification's powers. The worst ``VDD`` drop is at the bank macros, as it
+was in every earlier analysis; r11 read 1.11% and 1.01%. r05's sign-off read 5.59% on ``VDD`` with a grid
 that has since been replaced. The chip grid's own drop to the M9 straps
 adds to the block's, and the repository does not state how the 3% is
 shared between the chip and the block.
 
-The block's power in r11 is 125.7 mW at TT on the workload test in the
-functional mode, 88.7 mW of it in the macros. It is an estimate on the
+The block's power in r19 is 126.3 mW at TT on the workload test in the
+functional mode, 88.7 mW of it in the macros (r11: 125.7 mW). It is an estimate on the
 typical-only macro models, and the activity comes from a simulation without
 cell delays, so glitch power is left out. r05 read 121.8 mW, and r07 has no
 power figure.
@@ -483,7 +481,7 @@ place the stamp ``build/longlife.stamp`` must be removed first. We ran it in a
 clean clone of ``a356da6`` with 4 jobs. It took 6 s and wrote 51 Liberty
 files. Every one of them, with ``derate.tcl`` and ``clock_trunk.tcl``, equals
 r07's (compared after decompression), and so does every file that r11 was
-timed with.
+timed with. r19 derived it afresh in its clean clone.
 
 The chip team should time the block with these files and the block's SDC,
 not with the kit's Liberty, since the limits and derates are tighter.
@@ -507,47 +505,37 @@ stages. The hand-off views are:
 - SDC for each mode, ``func`` and ``shift``, at the slow and fast roles
 - the long-life technology view (``make longlife``).
 
-The views have been built and checked on r07's database, not yet on r11's.
-r11's netlist comes from r07's synthesis, so it has neither the tracker's
-new clock-gate enables nor the register arrays mapped before synthesis.
-On r07's database the netlist with the slow functional SDC and the maximum
-SPEF loads in OpenSTA with no warning and gives sign-off's slack at SS. The
-README, section Hand-off views, lists the files and how each is written.
+The views were built and checked on r19's final database with ``make
+write-views NUM_CORES=4`` in r19's clone: all 15 passed the check, in
+8 min 33 s and 560 MB. Earlier they were built on r07's and r16's.
 
 The final database comes through the ECO stage (``make eco``) between
-detailed routing and fill. Its route session does not complete yet (r11),
-so the stage passes the routed database through unless ``ECO=1``, and
-r11's database carries no ECO repair.
+detailed routing and fill. It repairs at SS aged and FF fresh, one corner a
+session, and routes the block again with every net that repair left alone
+on its old guides (README, section Sign-off).
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the
-same wire capacitance (162.7 pF in r11). In r11 every loaded net has
+same wire capacitance (158.4 pF in r19). In r19 every loaded net has
 parasitics at all three corners, the nets of the scan port buffers
 included.
 
 With the views go the two long-life reports that ``make signoff`` writes to
 ``build/gather/``: the aged slack report of each mode and corner
 (``aged_slack_MODE_CORNER.rpt``) and the clock trunk report
-(``clock_trunk.rpt``). Both failed in r11 (see Open items).
+(``clock_trunk.rpt``). Both failed in r19 (see Open items).
 
 Open items
 ----------
 
-The misses of r11 stand in ``signoff/pending`` with their figures and
-causes, and the Status section of the README lists the open work. r11's
-sign-off gave SIGNOFF FAIL with 20 checks passed. It failed on setup, hold,
-the clk port skew, one routing marker and the record, and on r07's pending
-rows for power, IR, LVS, parasitics, routing shorts, output setup and clock
-slew, all of which r11 meets. The ``rtl`` and ``electrical`` (data slew)
-checks were open. With the pending rows brought to r11, a second run with
-``--record`` gave SIGNOFF OPEN, 24 checks passed, with rtl, routing, slack,
-clocks and electrical open. Since r07, r11 has closed the routing short
-and LVS, the parasitics of the scan port buffers, the clock slew at sign-off
-(32.5 ps at TT, none over), output setup at SS, and the power and IR runs.
-
-The changes after r11 have not been through the flow: the tracker's
-clock-gate enables from registers, the register arrays mapped before
-synthesis, and the links of the ``aclk`` balance chain spread from the port
-to the ``aclk`` registers.
+The misses of r19 stand in ``signoff/pending`` with their figures and
+causes, and the Status section of the README lists the open work. r19's
+sign-off (``make signoff`` with ``--record``) gave SIGNOFF FAIL with 26
+checks passed. It failed on hold at SS aged, which was not on the pending
+list of that run, and on the stale pending row for port skew, which r19
+closed; setup and data slew were open. Since r11, the runs have closed the
+``rtl`` comparison, the routing marker, hold at TT and FF, the clk port
+skew at every corner, the clock slew of the own check at SS and FF, and
+all but one pin of data slew.
 
 .. list-table::
    :header-rows: 1
@@ -557,47 +545,26 @@ to the ``aclk`` registers.
      - figure
      - run
    * - setup at SS aged
-     - WNS -88.4 ps, TNS -32.8 ns, 568 endpoints, worst from the
-       ``read_slot`` registers to ``fab_rsp_data`` in ``u_assembly``
-       through a 143 ps hold buffer on a shared net, then the tracker's
-       ``cap_gate`` enables from ``mem_rsp_valid`` (RTL fix after r11)
-     - r11
-   * - hold
-     - -5.7 ps at SS aged (5 endpoints) and -4.7 ps at FF fresh (2), worst
-       into the scan input of ``u_assembly/u_slot[2].done_bit``, the same
-       in the aged slack report
-     - r11
-   * - ECO stage
-     - the repair closes hold in its own view, but the route session does
-       not complete, so the stage passes the routed database through
-     - r11
-   * - clk port register spread
-     - 71.8 ps at SS (14 of 1,196 over 45.5 ps) and 49.1 ps at TT (6 over)
-     - r11
-   * - clock slew, own check (SS and FF)
-     - 66 pins over 50 ps at SS and 6 at FF, worst 78.3 ps at
-       ``macro_clkbuf_1/A``, at inputs of macro clock buffers, clock gate
-       clones and leaf buffers; every register clock pin is within 42.9 ps
-     - r11
+     - WNS -4.9 ps, TNS -9.1 ps, 3 endpoints, all bank ``wdata_in`` pins
+       from the crossbar's ``bc_sel_lo`` registers (review R8)
+     - r19
+   * - hold at SS aged
+     - -0.9 ps on 2 endpoints, ``mem_rsp_data[103]`` and ``[199]`` to
+       ``u_tracker/cap_data``; FF fresh +1.7 ps and TT +11.3 ps are met
+     - r19
    * - data slew
-     - 2,435 pins over 100 ps at SS, 51 at TT and 50 at FF, worst 236.8 ps
-     - r11
+     - 1 pin at SS, ``wire51151/A`` at 106.6 ps; TT and FF met
+     - r19
    * - clock trunk layers
-     - 399 problems, 311 of them runs over the 0.5 um stub limit on tree
-       buffer nets; the ``aclk`` port and delay chain is clean
-     - r11
-   * - routing
-     - one M3 spacing marker between ``VSS`` and ``u_assembly/net44872``
-       at (12.23, 135.00) um
-     - r11
-   * - RTL comparison
-     - 2,519 of 15,011 registers, 957 macro inputs and 6 outputs
-       (``mem_req_tag``) differ, since synthesis widened several register
-       arrays (equiv and gatesim pass); the array mapping came after r11
-     - r11
+     - 220 problems, 152 of them runs over the 0.5 um stub limit on tree
+       buffer nets; the ``aclk`` port and delay chain and the ``clk`` port
+       chain are clean
+     - r19
+   * - aged slack report
+     - fails in the functional mode at SS aged with the setup and hold
+       misses above; FF fresh and the shift mode pass
+     - r19
    * - placed cells
-     - 122,745 against a target of about 50,000
-     - r11
-   * - hand-off views
-     - built and checked on r07's database, not yet on r11's
-     - r07
+     - 125,004 (92,586 without buffers and ties) against a target of
+       about 50,000
+     - r19

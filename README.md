@@ -253,8 +253,8 @@ database, reads the LEF, both Liberty files and every SDC in OpenROAD,
 checks that the fast model has the shorter clock insertion, and reads the
 GDS, netlist and SPEF headers. On r07's database `make write-views` took
 9 minutes on 4 threads, about 70 seconds for each of the seven OpenROAD
-sessions, and wrote 565 MB, most of it the GDS and the SPEF. On r16's
-database it took 9 minutes and 559 MB, and every view passed.
+sessions, and wrote 565 MB, most of it the GDS and the SPEF. On r19's
+database it took 8 min 33 s and 560 MB, and all 15 views passed.
 
 ## Test command
 
