@@ -102,30 +102,40 @@ route: grt
 # wire removed and the block routed again, the changed nets on new guides
 # and every other net on the guides that its routes were made from (r17's
 # new global route for all nets undid the global-route stage's repair), and
-# fill cells. ECO=0 passes the routed database on unchanged.
+# fill cells. ECO_ROUNDS rounds run, each on the last one's routed database:
+# in r19 one round left setup at -4.9 ps, where its reroute took back up to
+# 14.9 ps of its 10 ps margin on a few bank write paths, and a second round
+# changes far fewer nets (run r20). ECO=0 passes the routed database on
+# unchanged.
 ECO ?= 1
+ECO_ROUNDS ?= 2
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
-	DONT_USE_CELLS='$(DONT_USE)' ECO_WORK=$(ECO_WORK) ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
+	DONT_USE_CELLS='$(DONT_USE)' ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
 	ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
 ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_guides.tcl flow/eco_route.tcl constraints/func.sdc
 
 eco: route
 	@$(STAGE) eco --stamp $(STAMPS)/eco \
-		--input $(STAMPS)/route $(addprefix --input ,$(ECO_SCRIPTS) $(FLOW_SETTINGS)) $(VALUES) --value "ECO=$(ECO)" \
+		--input $(STAMPS)/route $(addprefix --input ,$(ECO_SCRIPTS) $(FLOW_SETTINGS)) $(VALUES) \
+		--value "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" \
 		--output $(RESULTS)/5_route.odb \
-		-- "rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && \
-		    if [ $(ECO) = 1 ]; then \
-		    $(ECO_ENV) SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow ECO_INPUT=$(ABS_BUILD)/routed.odb ECO_OUTPUT=$(ECO_WORK)/repaired_SS.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/repair_SS.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast ECO_INPUT=$(ECO_WORK)/repaired_SS.odb ECO_OUTPUT=$(ECO_WORK)/repaired_FF.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/repair_FF.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_INPUT=$(ECO_WORK)/repaired_FF.odb ECO_OUTPUT=$(ECO_WORK)/guided.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $(ECO_WORK)/guides.log flow/eco_guides.tcl && \
-		    $(ECO_ENV) ECO_INPUT=$(ECO_WORK)/guided.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb \
-			openroad -no_init -threads $(ROUTE_CORES) -exit -log $(ECO_WORK)/route.log flow/eco_route.tcl; \
-		    else cp $(ABS_BUILD)/routed.odb $(RESULTS)/5_2_route.odb; fi && \
+		-- "rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && cp $(ABS_BUILD)/routed.odb $(ECO_WORK)/round0.odb && \
+		    round=1 && while [ $(ECO) = 1 ] && [ $$round -le $(ECO_ROUNDS) ]; do \
+		    work=$(ECO_WORK)/round$$round && mkdir -p $$work && \
+		    $(ECO_ENV) ECO_WORK=$$work SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
+			ECO_INPUT=$(ECO_WORK)/round$$((round - 1)).odb ECO_OUTPUT=$$work/repaired_SS.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/repair_SS.log flow/eco_repair.tcl && \
+		    $(ECO_ENV) ECO_WORK=$$work SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast \
+			ECO_INPUT=$$work/repaired_SS.odb ECO_OUTPUT=$$work/repaired_FF.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/repair_FF.log flow/eco_repair.tcl && \
+		    $(ECO_ENV) ECO_WORK=$$work ECO_INPUT=$$work/repaired_FF.odb ECO_OUTPUT=$$work/guided.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/guides.log flow/eco_guides.tcl && \
+		    $(ECO_ENV) ECO_WORK=$$work ECO_INPUT=$$work/guided.odb ECO_OUTPUT=$(ECO_WORK)/round$$round.odb \
+			openroad -no_init -threads $(ROUTE_CORES) -exit -log $$work/route.log flow/eco_route.tcl || exit 1; \
+		    round=$$((round + 1)); done && \
+		    cp $(ECO_WORK)/round$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS

@@ -30,6 +30,7 @@ r16   6c4a134   3          sign-off    -27.8        -0.4      +8.7      0     0 
 r17   0276208   3          ECO, sign.  -33.0        --        +3.3      --    0             --
 r18   c3951ae   3          ECO trial   -14.1        0.0       +3.0      --    0             --
 r19   85d8dd2   3          sign-off    -4.9         -0.0      -0.9      0     0             17,051
+r20   e07899d   3          sign-off    +4.2         0.0       +3.5      0     0             17,053
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -76,7 +77,10 @@ database; its row is the stage's own SS view of the rerouted database
 (``r18_eco_guides_trial.rst``). r19 is ``make route`` on ``129a7db`` and
 then ``make signoff`` with the ECO stage on ``85d8dd2`` in the same clean
 clone, the earlier stages kept by their stamps; its figures are sign-off's
-(``r19_eco_through_signoff.rst``).
+(``r19_eco_through_signoff.rst``). r20 is a second ECO round run by hand on
+r19's ECO output, then fill, GDS and sign-off by hand in a copy of r19's
+build folder: SIGNOFF PASS, a trial and not a ``make signoff``
+(``r20_second_eco_round.rst``).
 
 ``signoff.csv`` is written by the sign-off run of r19's ``make signoff``
 with ``SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 26 checks passed; failed are
@@ -89,4 +93,5 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r09_gate_drive.rst``, ``r10_eco_trials.rst``, ``r11_gate_leaves.rst``,
 ``r12_register_arrays.rst``, ``r13_gate_enables.rst``, ``r14_new_synthesis.rst``,
 ``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``,
-``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``.
+``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``,
+``r20_second_eco_round.rst``.

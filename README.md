@@ -86,6 +86,14 @@ slew net that it sent to be rerouted kept its old guides. The project's
 aged slack report had the same SDC order and printed hold +2.6 ps in
 r19; it now reads sign-off's -0.9 ps.
 
+r20 (`runs/r20_second_eco_round.rst`) ran the stage's sessions, with both
+fixes, a second time on r19's ECO output by hand, then fill, GDS and
+sign-off by hand in a copy of r19's build folder: SIGNOFF PASS, 29 checks
+passed, setup +4.2 ps and hold +1.5 ps (FF), with every own check but the
+trunk layers passing. It is a trial, not a `make signoff` from a clean
+checkout, so the design is not signed off by it. The ECO stage now runs
+two rounds by default (`ECO_ROUNDS`), which no whole run has done yet.
+
 The runs before r19 are in `runs/`: r14 and r15 took the current RTL and
 synthesis through sign-off, r16 fixed the causes read from them (scan
 enable tree, scan chain ends at the port registers' mean arrival, repair
@@ -195,7 +203,8 @@ setup with a 10 ps margin, port register skew, clock drivers and hold at
 SS aged, then hold at FF fresh. A third session removes every wire and
 gives new guides only to the nets that repair made or moved out of their
 guides and to wire-bound slew nets; every other net gets its old guides
-back. A fourth session routes the block in detail.
+back. A fourth session routes the block in detail. `ECO_ROUNDS` (2) rounds
+run, each on the last one's routed database.
 
 ## Hand-off views
 
