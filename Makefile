@@ -122,20 +122,20 @@ eco: route
 		--value "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" \
 		--output $(RESULTS)/5_route.odb \
 		-- "rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && cp $(ABS_BUILD)/routed.odb $(ECO_WORK)/round0.odb && \
-		    round=1 && while [ $(ECO) = 1 ] && [ $$round -le $(ECO_ROUNDS) ]; do \
-		    work=$(ECO_WORK)/round$$round && mkdir -p $$work && \
-		    $(ECO_ENV) ECO_WORK=$$work SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
-			ECO_INPUT=$(ECO_WORK)/round$$((round - 1)).odb ECO_OUTPUT=$$work/repaired_SS.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/repair_SS.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_WORK=$$work SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast \
-			ECO_INPUT=$$work/repaired_SS.odb ECO_OUTPUT=$$work/repaired_FF.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/repair_FF.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_WORK=$$work ECO_INPUT=$$work/repaired_FF.odb ECO_OUTPUT=$$work/guided.odb \
-			openroad -no_init -threads $(NUM_CORES) -exit -log $$work/guides.log flow/eco_guides.tcl && \
-		    $(ECO_ENV) ECO_WORK=$$work ECO_INPUT=$$work/guided.odb ECO_OUTPUT=$(ECO_WORK)/round$$round.odb \
-			openroad -no_init -threads $(ROUTE_CORES) -exit -log $$work/route.log flow/eco_route.tcl || exit 1; \
-		    round=$$((round + 1)); done && \
-		    cp $(ECO_WORK)/round$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
+		    round=1 && while [ $(ECO) = 1 ] && [ \$$round -le $(ECO_ROUNDS) ]; do \
+		    work=$(ECO_WORK)/round\$$round && mkdir -p \$$work && \
+		    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
+			ECO_INPUT=$(ECO_WORK)/round\$$((round - 1)).odb ECO_OUTPUT=\$$work/repaired_SS.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log \$$work/repair_SS.log flow/eco_repair.tcl && \
+		    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast \
+			ECO_INPUT=\$$work/repaired_SS.odb ECO_OUTPUT=\$$work/repaired_FF.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log \$$work/repair_FF.log flow/eco_repair.tcl && \
+		    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/repaired_FF.odb ECO_OUTPUT=\$$work/guided.odb \
+			openroad -no_init -threads $(NUM_CORES) -exit -log \$$work/guides.log flow/eco_guides.tcl && \
+		    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/guided.odb ECO_OUTPUT=$(ECO_WORK)/round\$$round.odb \
+			openroad -no_init -threads $(ROUTE_CORES) -exit -log \$$work/route.log flow/eco_route.tcl || exit 1; \
+		    round=\$$((round + 1)); done && \
+		    cp $(ECO_WORK)/round\$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
