@@ -105,14 +105,18 @@ route: grt
 # fill cells. ECO_ROUNDS rounds run, each on the last one's routed database:
 # in r19 one round left setup at -4.9 ps, where its reroute took back up to
 # 14.9 ps of its 10 ps margin on a few bank write paths, and a second round
-# changes far fewer nets (run r20). ECO=0 passes the routed database on
-# unchanged.
+# changes far fewer nets (run r20). In r21 two rounds left -0.5 ps, where
+# one net of a buffer that the second round inserted came back from the
+# reroute a third heavier than its estimate; the slow role's repair now
+# estimates the nets that it changes with ECO_ESTIMATE_SCALE times the
+# wire resistance and capacitance (flow/eco.tcl). ECO=0 passes the routed
+# database on unchanged.
 ECO ?= 1
 ECO_ROUNDS ?= 2
 ECO_WORK := $(ABS_BUILD)/eco
 ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/constraints/func.sdc \
 	DONT_USE_CELLS='$(DONT_USE)' ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
-	ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 \
+	ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SKEW_MARGIN=5 ECO_ESTIMATE_SCALE=1.3 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
 ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_guides.tcl flow/eco_route.tcl constraints/func.sdc
 

@@ -36,10 +36,37 @@ proc eco_load {database corner role} {
 # before extraction (up to r19), it picked that register on wireless
 # timing, and the repair view read hold 3.5 ps better than sign-off on
 # r19's port paths (+2.6 ps against -0.9 ps at mem_rsp_data[103]).
+#
+# ECO_ESTIMATE_SCALE (slow role only) scales the signal wire resistance and
+# capacitance of those estimates, which repair uses for every net that it
+# makes or changes; every other net keeps its extracted parasitics. The
+# reroute made these nets heavier than estimated: in r21's second round
+# the 142 changed nets' wire capacitance was 14% above the estimate in
+# all, a quarter of them over 23% and a tenth over 33%, and one new
+# buffer's net (14.9 fF estimated, 20.0 fF routed) took 11.6 ps of the
+# 10 ps setup margin on a bank write path. The fast role's hold repair
+# keeps the plain estimates, since heavier wires would hide hold misses.
 proc eco_extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $spef
+    if {$::SIGNOFF_ROLE eq "slow" && [info exists ::env(ECO_ESTIMATE_SCALE)]} {
+        set scale $::env(ECO_ESTIMATE_SCALE)
+        set corner [sta::cmd_scene]
+        set res [est::wire_signal_resistance $corner]
+        set cap [est::wire_signal_capacitance $corner]
+        set per_um [sta::distance_sta_ui 1.0]
+        set_wire_rc -signal \
+            -resistance [expr {[sta::resistance_sta_ui $res] / $per_um * $scale}] \
+            -capacitance [expr {[sta::capacitance_sta_ui $cap] / $per_um * $scale}]
+        set new_res [est::wire_signal_resistance $corner]
+        set new_cap [est::wire_signal_capacitance $corner]
+        if {abs($new_res / ($res * $scale) - 1.0) > 1e-3 || abs($new_cap / ($cap * $scale) - 1.0) > 1e-3} {
+            error "eco: wire estimates not scaled: resistance $res to $new_res, capacitance $cap to $new_cap, scale $scale"
+        }
+        puts [format "eco: signal wire estimates scaled by %s: resistance %.4g to %.4g ohm/m, capacitance %.4g to %.4g F/m" \
+            $scale $res $new_res $cap $new_cap]
+    }
     estimate_parasitics -placement
     read_spef $spef
     eco_constrain
