@@ -108,7 +108,14 @@ Findings of the first review
        misses are ``wdata_in`` pins from the crossbar's ``bc_sel_lo``
        registers, worst -4.9 ps; the repair left +10 ps in its view and
        the reroute of the changed nets took up to 14.9 ps back (r18: one
-       net to a bank write-data gate came back 6.5 fF heavier). Open.
+       net to a bank write-data gate came back 6.5 fF heavier). r21,
+       after the ECO stage's two rounds: one setup miss, the bank[1]
+       ``wdata_in[46]`` pin from the crossbar's ``data_q[22]``, -0.5 ps;
+       the second round's repair left +10 ps in its view, and the net of
+       a buffer that it inserted routed with 20.0 fF of wire against
+       14.9 fF estimated, which took 11.6 ps. The repair's estimates of
+       the nets that it changes are scaled by 1.3 since (``0eb38d5``);
+       no whole run has used it yet. Open.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -135,8 +142,10 @@ Findings of the first review
        from the bank channel. r16: routed clean after nine detailed
        passes in 45 minutes (39.8 GB at its peak), with no marker left
        anywhere. r19: clean after eight passes (40.4 GB), and the ECO
-       stage's reroute of the whole block clean after ten (38.0 GB). Met
-       for routing; the channel's own density was not measured.
+       stage's reroute of the whole block clean after ten (38.0 GB). r21:
+       clean after seven passes (39.1 GB), and each of the ECO stage's
+       two reroutes clean after eight (38.2 GB). Met for routing; the
+       channel's own density was not measured.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
@@ -163,7 +172,9 @@ Findings of the first review
        the late end) and +33.1 ps at SS aged. r16: met at both ends,
        worst +3.1 ps at FF (clk to aclk) and +31.1 ps at SS aged. r19,
        after the ECO stage: met at both ends, worst +4.8 ps at FF (clk to
-       aclk at the late end) and +32.2 ps at SS aged. Met.
+       aclk at the late end) and +32.2 ps at SS aged. r21, after two ECO
+       rounds: met at both ends, worst +3.4 ps at FF (clk to aclk at the
+       late end) and +28.9 ps at SS aged. Met.
 
 Later cases
 -----------

@@ -31,6 +31,7 @@ r17   0276208   3          ECO, sign.  -33.0        --        +3.3      --    0 
 r18   c3951ae   3          ECO trial   -14.1        0.0       +3.0      --    0             --
 r19   85d8dd2   3          sign-off    -4.9         -0.0      -0.9      0     0             17,051
 r20   e07899d   3          sign-off    +4.2         0.0       +3.5      0     0             17,053
+r21   757eafe   3          sign-off    -0.5         -0.0      +5.2      0     0             17,050
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -82,10 +83,15 @@ r19's ECO output, then fill, GDS and sign-off by hand in a copy of r19's
 build folder: SIGNOFF PASS, a trial and not a ``make signoff``
 (``r20_second_eco_round.rst``).
 
-``signoff.csv`` is written by the sign-off run of r19's ``make signoff``
-with ``SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 26 checks passed; failed are
-slack (hold at SS aged, 0.9 ps, not on the pending list of that run) and
-clocks (only its stale port skew row), and electrical is open.
+r21 is ``make signoff`` on ``757eafe`` with the ECO stage's two rounds, in
+a fresh checkout whose synthesis, floorplan and placement were kept by
+their stamps from ``make route`` on ``aa669c7``; its figures are
+sign-off's (``r21_two_eco_rounds.rst``).
+
+``signoff.csv`` is written by the sign-off run of r21's ``make signoff``
+with ``SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 28 checks passed; failed is
+slack (setup at SS aged, -0.5 ps on one endpoint, not on the pending list
+of that run).
 
 Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``, ``r04_clock_tree.rst``,
 ``r05_first_signoff.rst``, ``r06_clock_gate_clones.rst``,
@@ -94,4 +100,4 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r12_register_arrays.rst``, ``r13_gate_enables.rst``, ``r14_new_synthesis.rst``,
 ``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``,
 ``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``,
-``r20_second_eco_round.rst``.
+``r20_second_eco_round.rst``, ``r21_two_eco_rounds.rst``.

@@ -8,7 +8,7 @@ share a memory line into one fetch, places the returned bytes into an
 assembly buffer and returns the finished line. It is hardened flat on ASAP7
 at 1.1 GHz (SS, 0.63 V, 100 C, long-life view) with 11 SRAM macros.
 
-![Final layout, cells coloured by unit (run r19)](runs/r19_final.png)
+![Final layout, cells coloured by unit (run r21)](runs/r21_final.png)
 
 The design is described in `doc/spec.rst` (the specification, with its
 floorplan and clocking) and `doc/interface.rst` (ports, registers and
@@ -24,34 +24,34 @@ Floorplan section). The RTL was frozen at commit `e04fc4e`; the tracker's
 clock-gate enables were changed after r11 with r07's timing report as
 their reason (`git log rtl/`).
 
-Figures are from run r19 unless the row says otherwise: `make route` on
-`129a7db` and then `make signoff` with the ECO stage on `85d8dd2`, in one
-clean clone whose earlier stages were kept by their stamps
-(`runs/r19_eco_through_signoff.rst`). The SRAM macros have a typical-only view,
+Figures are from run r21 unless the row says otherwise: `make signoff
+SIGNOFF_ARGS=--record` on `757eafe`, with the ECO stage's two rounds, in a
+fresh checkout whose synthesis, floorplan and placement were kept by their
+stamps from `make route` on `aa669c7` (`runs/r21_two_eco_rounds.rst`). The SRAM macros have a typical-only view,
 so power, IR drop and every timing figure that crosses a macro are
 estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -4.9 ps, TNS -9.1 ps (3 endpoints, bank write paths, R8) | r19 | missed |
-| hold at FF and SS | no violation | -0.9 ps at SS aged (2 inputs), +1.7 ps (FF), +11.3 ps (TT) | r19 | missed at SS |
-| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r19 sign-off | met |
-| line return | at most 9 cycles | 9 (`+test=latency`) | r19 sign-off | met |
-| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check; 125,004 placed), at `LANES` = 3 | r19 | missed |
-| SLVT share | at most 25% | 19.3% of cells, 16.0% of cell area | r19 | met |
+| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -0.5 ps, TNS -0.5 ps (1 endpoint, a bank write path, R8) | r21 | missed |
+| hold at FF and SS | no violation | +5.2 ps (SS aged), +2.8 ps (FF), +13.0 ps (TT) | r21 | met |
+| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r21 sign-off | met |
+| line return | at most 9 cycles | 9 (`+test=latency`) | r21 sign-off | met |
+| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check; 124,987 placed), at `LANES` = 3 | r21 | missed |
+| SLVT share | at most 25% | 19.3% of cells, 16.0% of cell area | r21 | met |
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r07 placement | met |
-| coverage | 90% of lines and branches | 99.4% and 98.9% | r19 sign-off | met |
-| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r19 sign-off | met |
-| clock slew | at most 50 ps at every clock pin | 28.5 ps at TT (sign-off); own check: every clock pin within 50 ps at SS and FF in both modes | r19 | met |
-| port register skew | within 45.5 ps of the mean | 43.0 ps at SS, 27.2 ps at TT, 19.2 ps at FF; none of 1,194 clk port registers over; aclk met | r19 | met |
-| data slew | at most 100 ps | 1 pin over at SS (`wire51151/A`, 106.6 ps); TT and FF met | r19 | missed |
-| clock trunks on M6 and M7 | every trunk run | 152 runs over the stub limit on tree buffer nets (115 long escapes at a pin, 37 runs away from pins); aclk chain and port chains clean | r19 | missed |
-| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r19 | met (estimate) |
-| routing | no router violation, open or short | clean after 8 passes (route stage) and 10 (ECO stage) | r19 | met |
-| DRC | no error beyond a stock block's | clean | r19 | met |
-| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r19 | met |
-| power | recorded | 126.3 mW | r19 | estimate |
-| detailed routing | within a session, well below 48 GB | about 37 min on 12 threads, 40.4 GB at its peak (ECO stage's router 38.0 GB) | r19 | met |
+| coverage | 90% of lines and branches | 99.4% and 98.9% | r21 sign-off | met |
+| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r21 sign-off | met |
+| clock slew | at most 50 ps at every clock pin | 29.5 ps at TT (sign-off); own check: every clock pin within 50 ps at SS and FF in both modes | r21 | met |
+| port register skew | within 45.5 ps of the mean | 41.8 ps at SS, 26.3 ps at TT, 18.3 ps at FF; none of 1,194 clk port registers over; aclk met | r21 | met |
+| data slew | at most 100 ps | no pin over at SS, TT or FF (worst 96.6 ps at SS) | r21 | met |
+| clock trunks on M6 and M7 | every trunk run | 154 runs over the stub limit on tree buffer nets (117 long escapes at a pin, 37 runs away from pins), 235 problems in all; aclk chain and port chains clean | r21 | missed |
+| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r21 | met (estimate) |
+| routing | no router violation, open or short | clean after 7 passes (route stage) and 8 in each ECO round | r21 | met |
+| DRC | no error beyond a stock block's | clean | r21 | met |
+| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r21 | met |
+| power | recorded | 126.3 mW | r21 | estimate |
+| detailed routing | within a session, well below 48 GB | 42 min on 12 threads, 39.1 GB at its peak (ECO stage's routers 38.2 GB) | r21 | met |
 
 The run table and the records of each run are in `runs/`, and every miss
 stands in `signoff/pending` with its figure and cause.
@@ -59,47 +59,50 @@ stands in `signoff/pending` with its figure and cause.
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. Its last
-whole run, r19 (`runs/r19_eco_through_signoff.rst`), gives SIGNOFF FAIL,
-26 checks passed: at SS aged, setup misses by 4.9 ps on 3 bank write
-paths (R8), hold by 0.9 ps on 2 memory inputs, and one pin's slew by
-6.6 ps, and the `clocks` check failed only on its pending row for port
-skew, which r19 closed. `runs/signoff.csv` comes from that run. Routing,
-LVS, DRC, port register skew and clock slew at every corner, the `rtl`
-comparison, gate-level simulation, power and IR pass. Among the own checks
-the scan shift through all 16 chains, the four-state reset on the netlist,
-the clock slew at SS and FF and the cell check pass; the trunk layers
-(152 runs over the stub limit) and the aged slack (the functional mode at
-SS aged) fail. Every miss stands in `signoff/pending` with its figure and
-cause.
+whole run, r21 (`runs/r21_two_eco_rounds.rst`), is `make signoff` with the
+ECO stage's two rounds and gives SIGNOFF FAIL, 28 checks passed: setup at
+SS aged misses by 0.5 ps on one bank write path (R8), and every other
+group passes. Hold is met at every corner (+2.8 ps at FF), port register
+skew and clock slew at every corner, every data pin's slew, routing, LVS,
+DRC, the `rtl` comparison, gate-level simulation, power and IR.
+`runs/signoff.csv` comes from that run. The run began with the pending
+list holding only the project's own rows, as r20 had met setup, so the
+miss failed the run rather than leaving it open; the setup row is back in
+`signoff/pending` with r21's figure and cause. Among the own checks
+the scan shift through all 16 chains, the four-state reset on the
+netlist, the clock slew at SS and FF and the cell check pass; the trunk
+layers (154 runs over the stub limit) and the aged slack (the setup miss
+at SS aged) fail. The scan shift ran in `make signoff`; the other five own
+checks ran with the Makefile's commands on r21's final database after
+`make signoff` was stopped, since a commit to its checkout during the run
+had started the ECO stage again (`runs/r21_two_eco_rounds.rst`).
 
-r19 is the first whole run through the ECO stage on the routed database.
-The stage repairs at SS aged and at FF fresh with one corner a session,
-mends early port registers by a buffer on their clock pin, and routes the
-block again with every net that repair left alone on the guides that its
-route was made from (`runs/r18_eco_guides_trial.rst`); that took setup
-from -26.1 ps to -4.9 ps and closed port skew and clock slew. The last
-misses came from two faults of the stage's repair view, both fixed after
-r19 and not yet through a whole run: it read the SDC before the
-parasitics, so its port delays counted from another register than
-sign-off's (hold +2.6 ps in its view against -0.9 ps), and a wire-bound
-slew net that it sent to be rerouted kept its old guides. The project's
-aged slack report had the same SDC order and printed hold +2.6 ps in
-r19; it now reads sign-off's -0.9 ps.
+The miss has one cause: the second round's repair left +10.0 ps in its
+view, and one net of a buffer that it inserted came back from the reroute
+with 20.0 fF of wire where its placement estimate had 14.9 fF, which took
+11.6 ps. Over that round's 142 changed nets the routed wire capacitance
+is 14% above the estimate in all and 33% above it at the 90th percentile.
+The slow role's repair now estimates the nets that it changes with 1.3
+times the wire resistance and capacitance (`ECO_ESTIMATE_SCALE`,
+`0eb38d5`), while every net that it leaves alone keeps its extracted
+parasitics. Read that way on r21's rerouted database, the missing path
+reads 4.9 ps below its routed slack, where the plain estimate read it
+11.6 ps above. No whole run has used the scaled estimates yet.
 
-r20 (`runs/r20_second_eco_round.rst`) ran the stage's sessions, with both
-fixes, a second time on r19's ECO output by hand, then fill, GDS and
-sign-off by hand in a copy of r19's build folder: SIGNOFF PASS, 29 checks
-passed, setup +4.2 ps and hold +1.5 ps (FF), with every own check but the
-trunk layers passing. It is a trial, not a `make signoff` from a clean
-checkout, so the design is not signed off by it. The ECO stage now runs
-two rounds by default (`ECO_ROUNDS`), which no whole run has done yet.
+r20 (`runs/r20_second_eco_round.rst`) ran the stage's sessions a second
+time by hand on r19's ECO output and reached SIGNOFF PASS, 29 checks
+passed, setup +4.2 ps; it is a trial, not a `make signoff` from a clean
+checkout, and r21's rounds did not repeat it, since its route stage and
+first round differ from r19's (setup -12.8 ps after the first round
+against r19's -4.9 ps), though the inputs are the same.
 
 The runs before r19 are in `runs/`: r14 and r15 took the current RTL and
 synthesis through sign-off, r16 fixed the causes read from them (scan
 enable tree, scan chain ends at the port registers' mean arrival, repair
 with a slew margin after global routing, a longer detailed route, lifted
-trunk guides), and r17 and r18 were trials of the ECO stage on r16's
-routed database.
+trunk guides), r17 and r18 were trials of the ECO stage on r16's routed
+database, and r19 was the first whole run through the ECO stage with one
+round.
 
 Closed:
 - specification, interface, review table and reference model;
@@ -113,35 +116,36 @@ Closed:
   to 47, two memory lines that differ only in that bit within one line, so
   a coalescer line compare that loses the bit fails the bench by its data.
   The sign-off's faults check keeps this for bit 40
-  (`tests/faults/line_compare_bit40.patch`, passed in r19's sign-off); the
+  (`tests/faults/line_compare_bit40.patch`, passed in r21's sign-off); the
   same fault at each of bits 24 to 47 was run once on the bench of this
   change and failed the patterns run every time, where the bench with the
   earlier image, which repeated every 2^24 bytes, passed all 24;
 - register arrays mapped to flip-flops before synthesis
   (`flow/synth_memories.tcl`), so that the `rtl` comparison pairs every
   register (r15, r16);
-- the four-state reset simulation, in CI on the RTL and on the r19 netlist;
-- the scan shift simulation through all 16 chains on the r19 netlist;
-- routing, LVS and DRC (r19), and hold at every corner in r16;
-- port register skew at every corner and clock slew at SS, TT and FF (r19);
+- the four-state reset simulation, in CI on the RTL and on the r21 netlist;
+- the scan shift simulation through all 16 chains on the r21 netlist;
+- routing, LVS and DRC, hold at every corner and every data pin's slew
+  (r21);
+- port register skew at every corner and clock slew at SS, TT and FF (r21);
 - the clk and aclk crossings' hold at both ends of the window (R10);
 - constraints for the `func` and `shift` modes, the long-life view, and the
   flow from synthesis to GDS, with `make signoff` and the project's own
   checks.
 
 Open:
-- setup at SS aged (-4.9 ps, 3 endpoints, r19): the bank write paths from
-  the crossbar's `bc_sel_lo` registers (R8), where the reroute of the
-  changed nets took back up to 14.9 ps of the repair's 10 ps margin;
-- hold at SS aged (-0.9 ps on 2 memory inputs) and one pin's slew at SS
-  (106.6 ps), r19, each from a fault of the ECO stage fixed after r19;
-- the trunk layers (152 runs over the 0.5 um stub limit, r19). Three
+- setup at SS aged (-0.5 ps, 1 endpoint, r21): a bank write path from
+  the crossbar's `data_q` registers (R8), where one net of a buffer that
+  the ECO stage's second round inserted routed a third heavier than its
+  estimate; the repair's estimate of changed nets is scaled since
+  (`0eb38d5`), and no whole run has used it yet;
+- the trunk layers (154 runs over the 0.5 um stub limit, r21). Three
   attempts have missed them: the clock layer range for the trunk nets
   (r05 to r07), the gated subtrees routed as signals so that only the main
   trees keep M6 and M7 (r11), and the trunk guides lifted to M6 and M7
   outside the pin cells (r16). What remains are escapes within a pin's
   global-route cell, which the guides leave open from M1 to M5;
-- the aged slack report fails with the setup and hold misses above;
+- the aged slack report fails with the setup miss above;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -189,18 +193,23 @@ SLVT share, outline and starting utilization. Only SIGNOFF PASS from the
 sign-off command is signed off.
 
 In r19, on 8 threads in a clean clone, synthesis took 4 minutes,
-floorplan 1, placement and its check 12, the clock tree 12, global route
-with its repairs 36, detailed routing about 37 on 12 threads (40.4 GB at
-its peak), the ECO stage 49 (its router 36 minutes, 38.0 GB), the final
-stage 5, and sign-off with the own checks about 1 h 50 min. Detailed
-routing needs about 40 GB of memory, so nothing else large should run
-beside it on a 48 GB machine.
+floorplan 1 and placement with its check 12. In r21 the clock tree took
+13 minutes, global route with its repairs 43, detailed routing 48 on 12
+threads (39.1 GB at its peak), the ECO stage's two rounds 1 h 58 min
+(each about 10 minutes of repair and guides and 45 of detailed routing,
+38.2 GB), the final stage 7, sign-off 52 and the own checks about 22.
+Detailed routing needs about 40 GB of memory, and sign-off's routing
+check about 12 GB, so nothing else large should run beside either on a
+48 GB machine.
 
 The ECO stage runs between detailed routing and fill (`ECO=0` passes the
 routed database through). It repairs the routed database in two OpenROAD
 sessions, each with one corner under its own role's derates: design,
 setup with a 10 ps margin, port register skew, clock drivers and hold at
-SS aged, then hold at FF fresh. A third session removes every wire and
+SS aged, then hold at FF fresh. In the SS session every net that repair
+makes or changes is estimated with 1.3 times the wire resistance and
+capacitance (`ECO_ESTIMATE_SCALE`), and every other net keeps its
+extracted parasitics. A third session removes every wire and
 gives new guides only to the nets that repair made or moved out of their
 guides and to wire-bound slew nets; every other net gets its old guides
 back. A fourth session routes the block in detail. `ECO_ROUNDS` (2) rounds
