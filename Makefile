@@ -311,10 +311,13 @@ write-views:
 	$(CHECK_TIME) python3 flow/check_views.py --selftest $(VIEWS) $(FINAL_DB)
 	$(CHECK_TIME) python3 flow/check_views.py $(VIEWS) $(FINAL_DB)
 
-signoff:
+# The final database is built once, before the steps, and each step takes it
+# as it stands (-o final): in r21 a commit to the checkout while the steps
+# ran made the next step's dependency start the ECO stage again.
+signoff: final
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory -o final $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "sign-off steps: $$passed passed, $$failed failed"; \
