@@ -190,7 +190,9 @@ self-test on a damaged input: the scan shift simulation through every
 chain, the four-state reset simulation on the final netlist, the clock slew
 at every clock-tree pin, the trunk report, the aged slack report and the
 SLVT share, outline and starting utilization. Only SIGNOFF PASS from the
-sign-off command is signed off.
+sign-off command is signed off. The final database is built once, and the
+seven steps take it as it stands, so a change to the checkout while they
+run does not start a stage again.
 
 In r19, on 8 threads in a clean clone, synthesis took 4 minutes,
 floorplan 1 and placement with its check 12. In r21 the clock tree took
