@@ -109,7 +109,9 @@ route: grt
 # one net of a buffer that the second round inserted came back from the
 # reroute a third heavier than its estimate; the slow role's repair now
 # estimates the nets that it changes with ECO_ESTIMATE_SCALE times the
-# wire resistance and capacitance (flow/eco.tcl). ECO=0 passes the routed
+# wire resistance and capacitance (flow/eco.tcl), and repairs hold after
+# estimating those nets again with the plain values, since in trial t22
+# the heavier wires hid a 0.4 ps hold miss. ECO=0 passes the routed
 # database on unchanged.
 ECO ?= 1
 ECO_ROUNDS ?= 2

@@ -56,6 +56,7 @@ proc eco_extract {spef} {
         set res [est::wire_signal_resistance $corner]
         set cap [est::wire_signal_capacitance $corner]
         set per_um [sta::distance_sta_ui 1.0]
+        set ::eco_plain_rc [list [expr {[sta::resistance_sta_ui $res] / $per_um}] [expr {[sta::capacitance_sta_ui $cap] / $per_um}]]
         set_wire_rc -signal \
             -resistance [expr {[sta::resistance_sta_ui $res] / $per_um * $scale}] \
             -capacitance [expr {[sta::capacitance_sta_ui $cap] / $per_um * $scale}]
@@ -179,4 +180,51 @@ proc eco_port_skew {} {
     }
     puts [format "eco: %d clk port registers of %d, mean clock latency %.1f ps, limit %.1f ps; %d early, %d clock buffers inserted" \
         [dict size $registers] $count $mean $limit $early $inserted]
+}
+
+# PLAIN ESTIMATES FOR HOLD
+# Heavier wires make hold look better than the route gives: in trial t22
+# the slow session's hold repair read +4.5 ps on a changed input net that
+# routed to -0.4 ps. Before hold repair the plain wire values come back,
+# and every net whose pins repair changed, or that touches a cell that
+# repair added, resized or moved, is estimated again with them. Every
+# other net keeps its extracted parasitics.
+proc eco_plain_estimates {pins_before insts_before} {
+    if {![info exists ::eco_plain_rc]} {
+        return
+    }
+    set_wire_rc -signal -resistance [lindex $::eco_plain_rc 0] -capacitance [lindex $::eco_plain_rc 1]
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+            dict set nets $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set sta_net [get_nets -quiet $name]
+        if {$sta_net eq ""} {
+            utl::error FLW 136 "eco: net $name not found for the plain estimate"
+        }
+        est::estimate_parasitic_net $sta_net
+        incr count
+    }
+    puts "eco: plain wire estimates back for hold repair, $count changed nets estimated again"
 }

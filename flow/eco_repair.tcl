@@ -78,6 +78,8 @@ if {$role eq "slow"} {
     }
     puts "eco: $corner: $upsized clock drivers made one size larger"
 }
+eco_plain_estimates $pins_before $before
+eco_summary "$corner before hold repair, plain estimates"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZE NEW AND RESIZED CELLS
