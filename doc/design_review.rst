@@ -113,9 +113,12 @@ Findings of the first review
        ``wdata_in[46]`` pin from the crossbar's ``data_q[22]``, -0.5 ps;
        the second round's repair left +10 ps in its view, and the net of
        a buffer that it inserted routed with 20.0 fF of wire against
-       14.9 fF estimated, which took 11.6 ps. The repair's estimates of
-       the nets that it changes are scaled by 1.3 since (``0eb38d5``);
-       no whole run has used it yet. Open.
+       14.9 fF estimated, which took 11.6 ps. r22 (the release run),
+       with the slow repair estimating the nets that it changes with 1.3
+       times the wire resistance and capacitance (``0eb38d5``) and
+       repairing hold on plain estimates (``f34cf88``): setup met at SS
+       aged, worst +7.1 ps, on the bank[5] ``wdata_in[21]`` pin from the
+       crossbar's ``bc_sel_lo[5][3]``. Met.
    * - R9
      - A 16 um channel holding bank input registers, hold buffers and the
        align stage is 61 to 74% full before routing.
@@ -144,8 +147,10 @@ Findings of the first review
        anywhere. r19: clean after eight passes (40.4 GB), and the ECO
        stage's reroute of the whole block clean after ten (38.0 GB). r21:
        clean after seven passes (39.1 GB), and each of the ECO stage's
-       two reroutes clean after eight (38.2 GB). Met for routing; the
-       channel's own density was not measured.
+       two reroutes clean after eight (38.2 GB). r22: the ECO stage's two
+       reroutes clean after eight and nine passes (38.8 and 38.0 GB), on
+       r21's routed database. Met for routing; the channel's own density
+       was not measured.
    * - R10
      - ``clk`` and ``aclk`` come from separate ports and were timed at zero
        offset, so hold on every crossing was at risk.
@@ -174,7 +179,9 @@ Findings of the first review
        after the ECO stage: met at both ends, worst +4.8 ps at FF (clk to
        aclk at the late end) and +32.2 ps at SS aged. r21, after two ECO
        rounds: met at both ends, worst +3.4 ps at FF (clk to aclk at the
-       late end) and +28.9 ps at SS aged. Met.
+       late end) and +28.9 ps at SS aged. r22 (the release run): met at
+       both ends, worst +3.6 ps at FF (clk to aclk at the late end) and
+       +29.8 ps at SS aged. Met.
 
 Later cases
 -----------

@@ -12,14 +12,14 @@ and ordering rules are given in the interface document (Gather unit
 interface), and the function and clocking in the specification (Gather unit
 specification).
 
-The block is not signed off. Its latest run is r21 (``make signoff`` with
-the ECO stage's two rounds on ``757eafe``), whose sign-off figures and open
-items are in the README and in ``runs/r21_two_eco_rounds.rst``. The figures
-below come from r21 unless a row names another run. The constraints,
-floorplan script and power grid script are those of r11 and r16, and r21's
-final database has the same pin shapes (1,290) and macro places (11) as
-r19's, which had the same as r16's, r11's and r07's (each pair read with
-odb). The SRAM macros have only
+This is release 1.0, commit ``f34cf88``, signed off by run r22 (``make
+signoff`` with the ECO stage's two rounds), whose sign-off figures and open
+items are in the README and in ``runs/r22_release.rst``. The figures below
+come from r22 unless a row names another run. The constraints, floorplan
+script and power grid script are those of r11 and r16, and r22's final
+database has the same pin shapes (1,290) and macro places (11) as r21's
+routed database, and r21's the same as r19's, r16's, r11's and r07's (each
+pair read with odb). The SRAM macros have only
 a typical view, so power, IR drop and every timing figure through a macro
 are estimates.
 
@@ -28,7 +28,7 @@ Outline
 
 The outline was fixed at RTL freeze (commit ``e04fc4e``). Its derivation is
 in the specification, section Floorplan. The RTL has changed once since, in
-the tracker's clock-gate enables after r11, which r14 to r21 placed and
+the tracker's clock-gate enables after r11, which r14 to r22 placed and
 routed in the same outline.
 
 =====================  ==========================================
@@ -39,7 +39,7 @@ die                    151.74 x 227.61 um (34,537.5 um2), origin at
 core                   1.08 um (four rows) inside the die on every
                        side, 149.58 x 225.45 um
 shape                  rectangle, width to height 2:3
-starting utilization   51.8% (the cell check, r11 to r21), against the
+starting utilization   51.8% (the cell check, r11 to r22), against the
                        specification's 52%
 signal layers          M1 to M7
 power layers           M8 and M9, with the supply pins on M9
@@ -52,7 +52,7 @@ eight instances, and every figure here is for the block as drawn (R0).
 
 The macros sit as follows in the final database of r11 (read with
 OpenROAD's Python interface, odb). Every macro has the same master,
-orientation and place in the final databases of r07, r16, r19 and r21.
+orientation and place in the final databases of r07, r16, r19, r21 and r22.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ orientation and place in the final databases of r07, r16, r19 and r21.
 Pins
 ----
 
-We place every pin by script from the data flow. Within a group, pins
+The flow places every pin by script from the data flow. Within a group, pins
 are placed in name order (bit 0 first) from south to north on the west and
 east edges and from west to east on the north and south edges. On the west
 and east edges the pins alternate between M4 (0.240 x 0.024 um) and M6
@@ -89,7 +89,7 @@ touches the die edge.
 
 The positions below are pin centres along the edge, read from the block
 terminals of r11's final database. There are 1,271 signal pins. Every pin
-shape, the supply straps included, equals r07's, r16's, r19's and r21's (read with
+shape, the supply straps included, equals r07's, r16's, r19's, r21's and r22's (read with
 odb).
 
 West edge, fabric link (560 pins, y in um):
@@ -258,7 +258,7 @@ Scan shift mode (``constraints/shift.sdc``), both clocks at 10 ns:
 In shift mode the resets are also bounded by one shift period (10 ns) with
 ``-ignore_clock_latency`` and have no hold check, as in the functional mode.
 Every input is driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF. The sign-off judges the SDC
-against the specification's budgets, and it passed in r11 to r21.
+against the specification's budgets, and it passed in r11 to r22.
 
 The SDC files are written for this repository's flow and sign-off. Each one
 stops unless ``SIGNOFF_ROLE`` is set (slow, typical or fast), reads the
@@ -284,10 +284,11 @@ aligned at time zero, carries the window as a source latency of -25 ps
 clocks as synchronous. Uncertainty is 30 ps for setup and 8 ps for hold on
 both clocks. There are no asynchronous clocks. The only paths between the
 clocks are the configuration unit's request and acknowledge registers and the
-clk-domain reset state (specification, section Units and pipeline). In r21
-they met hold at both ends of the window, worst +3.4 ps at FF fresh (clk to
-aclk at the late end) and +28.9 ps at SS aged (the project's aged slack
-report). r19 had +4.8 ps and +32.2 ps, r11 +3.7 ps and +33.1 ps.
+clk-domain reset state (specification, section Units and pipeline). In r22
+they met hold at both ends of the window, worst +3.6 ps at FF fresh (clk to
+aclk at the late end) and +29.8 ps at SS aged (the project's aged slack
+report). r21 had +3.4 ps and +28.9 ps, r19 +4.8 ps and +32.2 ps, r11
++3.7 ps and +33.1 ps.
 
 Each port is timed on one clock. ``fab_*``, ``mem_*``, ``rst_n`` and scan
 chains 0 to 14 are on ``clk``. ``cfg_*``, ``aresetn`` and scan chain 15 are
@@ -297,26 +298,26 @@ middle of the north edge.
 Both trees are built inside the block, from the ``clk`` and ``aclk`` pins
 alone, and every clock gate with more than 8 registers drives one level of
 leaf buffers. Their mean arrival at the registers and the spread of the port
-registers about it were, at r21's sign-off:
+registers about it were, at r22's sign-off:
 
 ======  ===============  ===============  ==========================  ==========================
 corner  clk mean         aclk mean        clk port registers,         aclk port registers,
         arrival          arrival          widest from the mean        widest from the mean
                                           (limit 45.5 ps)             (limit 90.9 ps)
 ======  ===============  ===============  ==========================  ==========================
-SS      374.0 ps         342.6 ps         41.8 ps, none of 1,194 over  55.7 ps, none of 101 over
-TT      269.1 ps         248.1 ps         26.3 ps, none over          41.4 ps, none over
-FF      214.8 ps         199.8 ps         18.3 ps, none over          34.1 ps, none over
+SS      373.7 ps         342.6 ps         43.2 ps, none of 1,194 over  56.2 ps, none of 101 over
+TT      268.8 ps         248.0 ps         27.4 ps, none over          41.8 ps, none over
+FF      214.4 ps         199.8 ps         19.4 ps, none over          34.4 ps, none over
 ======  ===============  ===============  ==========================  ==========================
 
 Because the budgets count from the mean arrival, these means are the
 block's clock insertion as the budgets see it, and a port register that lies
 away from the mean takes that difference from the budget. The widest clk port
 register is the reset synchronizer's last stage, ``u_clk_reset_sync/stage_last``,
-which is early (330.7 ps against a mean of 373.7 ps at SS). The ECO stage
+which is early (330.5 ps against a mean of 373.7 ps at SS). The ECO stage
 puts a buffer on the clock pin of a port register that comes more than
-40.5 ps before the mean, as it did for ``u_tracker/memerr_pulse`` (58.5 ps
-early before it). r11 had 71.8 ps at SS with 14 over, and r07 98.9 ps with
+40.5 ps before the mean, as it did for ``u_tracker/memerr_pulse`` (58.8 ps
+early before it, in r22's first ECO round). r11 had 71.8 ps at SS with 14 over, and r07 98.9 ps with
 107 over.
 
 Resets
@@ -369,7 +370,7 @@ During shift, ``test_mode`` and ``scan_en`` are both 1, and both clocks run at
 gate is open while it is 1. ``test_mode`` is 1 in every test mode and 0 in
 functional operation.
 
-The chains of r21, from the project's scan shift simulation on the final
+The chains of r22, from the project's scan shift simulation on the final
 netlist, which passed on all 16:
 
 =======================================  =====  ======  ================================
@@ -420,17 +421,17 @@ M9       straps 1.6 um wide, 1.6 um apart, a pair every 16 um, which
          are the block's supply pins
 =======  ===============================================================
 
-In the final database (r11 to r21) the supply pins are 19 vertical M9 straps from
+In the final database (r11 to r22) the supply pins are 19 vertical M9 straps from
 y = 1.07 to 226.54 um, each 1.6 um wide: ``VSS`` at x = 4.28 + 16k um
 (k = 0 to 9) and ``VDD`` at x = 7.48 + 16k um (k = 0 to 8). The chip's grid
-connects to these straps. The sign-off's grid check passed in r21 (each
+connects to these straps. The sign-off's grid check passed in r22 (each
 supply net is in one piece and can be fed from outside).
 
 The specification allows a static drop of 3% on each rail. For the analysis
 the macros draw the specification's powers: 4 mW for the 64x256 SRAM, 2 mW for
 each 64x64 bank and 2.5 mW for each 128x64 record SRAM.
 
-r21's sign-off measured the static drop with the supply fed over the M9
+r22's sign-off measured the static drop with the supply fed over the M9
 straps (9 on ``VDD``, 10 on ``VSS``):
 
 ======  ==============  ==================================
@@ -447,8 +448,8 @@ that has since been replaced. The chip grid's own drop to the M9 straps
 adds to the block's, and the repository does not state how the 3% is
 shared between the chip and the block.
 
-The block's power in r21 is 126.3 mW at TT on the workload test in the
-functional mode, 88.7 mW of it in the macros (r11: 125.7 mW). It is an estimate on the
+The block's power in r22 is 126.3 mW at TT on the workload test in the
+functional mode (r21: 126.3 mW; r11: 125.7 mW, 88.7 mW of it in the macros). It is an estimate on the
 typical-only macro models, and the activity comes from a simulation without
 cell delays, so glitch power is left out. r05 read 121.8 mW, and r07 has no
 power figure.
@@ -477,11 +478,11 @@ not timed in shift as sign-off times them.
 To re-derive it, run ``make longlife`` in a checkout with ``FLOW_HOME`` set
 to the installed flow. It writes ``build/longlife/``. The stage reruns only
 when ``flow/longlife.py`` or ``FLOW_HOME`` changes, so after a kit update in
-place the stamp ``build/longlife.stamp`` must be removed first. We ran it in a
+place the stamp ``build/longlife.stamp`` must be removed first. It was run in a
 clean clone of ``a356da6`` with 4 jobs. It took 6 s and wrote 51 Liberty
 files. Every one of them, with ``derate.tcl`` and ``clock_trunk.tcl``, equals
 r07's (compared after decompression), and so does every file that r11 was
-timed with. r19 derived it afresh in its clean clone; r21 kept the one in its build folder by its stamp.
+timed with. r19 derived it afresh in its clean clone; r21 and r22 kept the one in their build folder by its stamp.
 
 The chip team should time the block with these files and the block's SDC,
 not with the kit's Liberty, since the limits and derates are tighter.
@@ -505,11 +506,10 @@ stages. The hand-off views are:
 - SDC for each mode, ``func`` and ``shift``, at the slow and fast roles
 - the long-life technology view (``make longlife``).
 
-The views were built and checked on r19's final database with ``make
-write-views NUM_CORES=4`` in r19's clone: all 15 passed the check, in
-8 min 33 s and 560 MB. Earlier they were built on r07's and r16's. They
-were not built on r21's database: with no SIGNOFF PASS there was no
-release to hand off.
+The views of release 1.0 were built and checked on r22's final database
+with ``make write-views NUM_CORES=4`` in r22's checkout at ``f34cf88``:
+all 15 passed the check, in 10 min 14 s and 560 MB. Earlier they were
+built on r07's, r16's and r19's.
 
 The final database comes through the ECO stage (``make eco``) between
 detailed routing and fill. It repairs at SS aged and FF fresh, one corner a
@@ -524,19 +524,19 @@ included.
 With the views go the two long-life reports that ``make signoff`` writes to
 ``build/gather/``: the aged slack report of each mode and corner
 (``aged_slack_MODE_CORNER.rpt``) and the clock trunk report
-(``clock_trunk.rpt``). Both failed in r21 (see Open items).
+(``clock_trunk.rpt``). In r22 the aged slack report passes in both modes
+and the trunk report fails (see Open items).
 
 Open items
 ----------
 
-The misses of r21 stand in ``signoff/pending`` with their figures and
-causes, and the Status section of the README lists the open work. r21's
-sign-off (``make signoff`` with ``--record``) gave SIGNOFF FAIL with 28
-checks passed. It failed only on setup at SS aged, by 0.5 ps on one
-endpoint, which was not on the pending list of that run. Since r11, the
-runs have closed the ``rtl`` comparison, the routing marker, hold at every
-corner, the clk port skew at every corner, the clock slew of the own check
-at SS and FF, and data slew.
+r22's sign-off (``make signoff`` with ``--record``) gave SIGNOFF PASS with
+29 checks passed, and every own check passed except the trunk report,
+which stands in ``signoff/pending`` with its figure and cause. The Status
+section of the README lists the open work. Since r11, the runs have
+closed the ``rtl`` comparison, the routing marker, setup and hold at every
+corner, the clk port skew at every corner, the clock slew of the own
+check at SS and FF, and data slew.
 
 .. list-table::
    :header-rows: 1
@@ -545,20 +545,18 @@ at SS and FF, and data slew.
    * - item
      - figure
      - run
-   * - setup at SS aged
-     - WNS -0.5 ps, TNS -0.5 ps, 1 endpoint, the bank[1] ``wdata_in[46]``
-       pin from the crossbar's ``data_q[22]`` (review R8)
-     - r21
    * - clock trunk layers
-     - 235 problems, 154 of them runs over the 0.5 um stub limit on tree
-       buffer nets; the ``aclk`` port and delay chain and the ``clk`` port
-       chain are clean
-     - r21
-   * - aged slack report
-     - fails in the functional mode at SS aged with the setup miss above;
-       hold, FF fresh and the shift mode pass
-     - r21
+     - 245 problems, 164 of them runs over the 0.5 um stub limit on tree
+       buffer nets (120 long escapes at a pin, 44 runs away from pins);
+       the ``aclk`` port and delay chain and the ``clk`` port chain are
+       clean
+     - r22
    * - placed cells
-     - 124,987 (92,586 without buffers and ties) against a target of
+     - 125,003 (92,586 without buffers and ties) against a target of
        about 50,000
-     - r21
+     - r22
+   * - margins
+     - setup +7.1 ps at SS aged, hold +2.5 ps at SS aged and +3.3 ps at FF,
+       clk port skew 43.2 ps against 45.5 ps; timing through a macro is
+       an estimate on the macros' typical-only view
+     - r22

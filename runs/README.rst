@@ -32,6 +32,7 @@ r18   c3951ae   3          ECO trial   -14.1        0.0       +3.0      --    0 
 r19   85d8dd2   3          sign-off    -4.9         -0.0      -0.9      0     0             17,051
 r20   e07899d   3          sign-off    +4.2         0.0       +3.5      0     0             17,053
 r21   757eafe   3          sign-off    -0.5         -0.0      +5.2      0     0             17,050
+r22   f34cf88   3          sign-off    +7.1         0.0       +2.5      0     0             17,053
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -88,10 +89,13 @@ a fresh checkout whose synthesis, floorplan and placement were kept by
 their stamps from ``make route`` on ``aa669c7``; its figures are
 sign-off's (``r21_two_eco_rounds.rst``).
 
-``signoff.csv`` is written by the sign-off run of r21's ``make signoff``
-with ``SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 28 checks passed; failed is
-slack (setup at SS aged, -0.5 ps on one endpoint, not on the pending list
-of that run).
+r22 is ``make signoff`` on ``f34cf88``, the release run: the ECO stage's
+two rounds with the scaled estimates for setup and the plain ones for
+hold, on r21's routed database, kept by its stamp with the stages
+before it; its figures are sign-off's (``r22_release.rst``).
+
+``signoff.csv`` is written by the sign-off run of r22's ``make signoff``
+with ``SIGNOFF_ARGS=--record``: SIGNOFF PASS, 29 checks passed.
 
 Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``, ``r04_clock_tree.rst``,
 ``r05_first_signoff.rst``, ``r06_clock_gate_clones.rst``,
@@ -100,4 +104,4 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r12_register_arrays.rst``, ``r13_gate_enables.rst``, ``r14_new_synthesis.rst``,
 ``r15_right_netlist.rst``, ``r16_causes_fixed.rst``, ``r17_eco_reroute.rst``,
 ``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``,
-``r20_second_eco_round.rst``, ``r21_two_eco_rounds.rst``.
+``r20_second_eco_round.rst``, ``r21_two_eco_rounds.rst``, ``r22_release.rst``.

@@ -8,7 +8,7 @@ share a memory line into one fetch, places the returned bytes into an
 assembly buffer and returns the finished line. It is hardened flat on ASAP7
 at 1.1 GHz (SS, 0.63 V, 100 C, long-life view) with 11 SRAM macros.
 
-![Final layout, cells coloured by unit (run r21)](runs/r21_final.png)
+![Final layout of release 1.0, cells coloured by unit (run r22)](runs/r22_final.png)
 
 The design is described in `doc/spec.rst` (the specification, with its
 floorplan and clocking) and `doc/interface.rst` (ports, registers and
@@ -24,85 +24,83 @@ Floorplan section). The RTL was frozen at commit `e04fc4e`; the tracker's
 clock-gate enables were changed after r11 with r07's timing report as
 their reason (`git log rtl/`).
 
-Figures are from run r21 unless the row says otherwise: `make signoff
-SIGNOFF_ARGS=--record` on `757eafe`, with the ECO stage's two rounds, in a
-fresh checkout whose synthesis, floorplan and placement were kept by their
-stamps from `make route` on `aa669c7` (`runs/r21_two_eco_rounds.rst`). The SRAM macros have a typical-only view,
+Release 1.0 is commit `f34cf88`. Figures are from its run, r22, unless
+the row says otherwise: `make signoff SIGNOFF_ARGS=--record` on `f34cf88`,
+in a fresh checkout whose stages up to detailed routing were kept by
+their content stamps (synthesis to placement from `make route` on
+`aa669c7`, clock tree to detailed route from r21 on `757eafe`), with the
+ECO stage's two rounds, the final stage, sign-off and the own checks run
+in it (`runs/r22_release.rst`). The SRAM macros have a typical-only view,
 so power, IR drop and every timing figure that crosses a macro are
 estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909 ps) at SS aged | setup WNS -0.5 ps, TNS -0.5 ps (1 endpoint, a bank write path, R8) | r21 | missed |
-| hold at FF and SS | no violation | +5.2 ps (SS aged), +2.8 ps (FF), +13.0 ps (TT) | r21 | met |
-| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r21 sign-off | met |
-| line return | at most 9 cycles | 9 (`+test=latency`) | r21 sign-off | met |
-| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check; 124,987 placed), at `LANES` = 3 | r21 | missed |
-| SLVT share | at most 25% | 19.3% of cells, 16.0% of cell area | r21 | met |
+| clock | 1.1 GHz (909 ps) at SS aged | setup WNS +7.1 ps, TNS 0 (worst a bank write path, R8); +113.2 ps at TT, +151.6 ps at FF | r22 | met (estimate across the macros) |
+| hold at FF and SS | no violation | +2.5 ps (SS aged), +3.3 ps (FF), +13.9 ps (TT) | r22 | met |
+| lines in steady state | at most 8 cycles | 8.0 (`+test=workload`) | r22 sign-off | met |
+| line return | at most 9 cycles | 9 (`+test=latency`) | r22 sign-off | met |
+| placed cells | about 50,000 | 92,586 without buffers and ties (sign-off's size check; 125,003 placed), at `LANES` = 3 | r22 | missed |
+| SLVT share | at most 25% | 19.4% of cells, 16.0% of cell area | r22 | met |
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r07 placement | met |
-| coverage | 90% of lines and branches | 99.4% and 98.9% | r21 sign-off | met |
-| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r21 sign-off | met |
-| clock slew | at most 50 ps at every clock pin | 29.5 ps at TT (sign-off); own check: every clock pin within 50 ps at SS and FF in both modes | r21 | met |
-| port register skew | within 45.5 ps of the mean | 41.8 ps at SS, 26.3 ps at TT, 18.3 ps at FF; none of 1,194 clk port registers over; aclk met | r21 | met |
-| data slew | at most 100 ps | no pin over at SS, TT or FF (worst 96.6 ps at SS) | r21 | met |
-| clock trunks on M6 and M7 | every trunk run | 154 runs over the stub limit on tree buffer nets (117 long escapes at a pin, 37 runs away from pins), 235 problems in all; aclk chain and port chains clean | r21 | missed |
-| static IR drop | at most 3% per rail | 1.11% VDD (7.8 mV), 1.11% VSS | r21 | met (estimate) |
-| routing | no router violation, open or short | clean after 7 passes (route stage) and 8 in each ECO round | r21 | met |
-| DRC | no error beyond a stock block's | clean | r21 | met |
-| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r21 | met |
-| power | recorded | 126.3 mW | r21 | estimate |
-| detailed routing | within a session, well below 48 GB | 42 min on 12 threads, 39.1 GB at its peak (ECO stage's routers 38.2 GB) | r21 | met |
+| coverage | 90% of lines and branches | 99.4% and 98.9% | r22 sign-off | met |
+| mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r22 sign-off | met |
+| clock slew | at most 50 ps at every clock pin | 29.6 ps at TT (sign-off); own check: every clock pin within 50 ps at SS (worst 47.5 ps) and FF (35.7 ps) in both modes | r22 | met |
+| port register skew | within 45.5 ps of the mean | 43.2 ps at SS, 27.4 ps at TT, 19.4 ps at FF; none of 1,194 clk port registers over; aclk 56.2 ps of 90.9 at SS | r22 | met |
+| data slew | at most 100 ps | no pin over at SS, TT or FF (worst 96.6 ps at SS) | r22 | met |
+| clock trunks on M6 and M7 | every trunk run | 164 runs over the stub limit on tree buffer nets (120 long escapes at a pin, 44 runs away from pins), 245 problems in all; aclk chain and port chains clean | r22 | missed |
+| static IR drop | at most 3% per rail | 1.11% VDD, 1.11% VSS | r22 | met (estimate) |
+| routing | no router violation, open or short | clean after 7 passes (route stage, r21) and after 8 and 9 in the ECO rounds | r22 | met |
+| DRC | no error beyond a stock block's | clean | r22 | met |
+| LVS | clean | clean (metal traced to cell pins; asap7 has no deck) | r22 | met |
+| power | recorded | 126.3 mW | r22 | estimate |
+| detailed routing | within a session, well below 48 GB | 42 min on 12 threads, 39.1 GB at its peak (route stage, r21); ECO stage's routers 48 and 45 min, 38.8 GB | r21, r22 | met |
 
 The run table and the records of each run are in `runs/`, and every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. Its last
-whole run, r21 (`runs/r21_two_eco_rounds.rst`), is `make signoff` with the
-ECO stage's two rounds and gives SIGNOFF FAIL, 28 checks passed: setup at
-SS aged misses by 0.5 ps on one bank write path (R8), and every other
-group passes. Hold is met at every corner (+2.8 ps at FF), port register
-skew and clock slew at every corner, every data pin's slew, routing, LVS,
-DRC, the `rtl` comparison, gate-level simulation, power and IR.
-`runs/signoff.csv` comes from that run. The run began with the pending
-list holding only the project's own rows, as r20 had met setup, so the
-miss failed the run rather than leaving it open; the setup row is back in
-`signoff/pending` with r21's figure and cause. Among the own checks
-the scan shift through all 16 chains, the four-state reset on the
-netlist, the clock slew at SS and FF and the cell check pass; the trunk
-layers (154 runs over the stub limit) and the aged slack (the setup miss
-at SS aged) fail. The scan shift ran in `make signoff`; the other five own
-checks ran with the Makefile's commands on r21's final database after
-`make signoff` was stopped, since a commit to its checkout during the run
-had started the ECO stage again (`runs/r21_two_eco_rounds.rst`).
+Release 1.0 is commit `f34cf88`, and it is signed off. Its run, r22
+(`runs/r22_release.rst`), is `make signoff SIGNOFF_ARGS=--record` on that
+commit and gives SIGNOFF PASS, 29 checks passed. `signoff run
+signoff/gather.toml --release` on the same final database gives SIGNOFF
+PASS, 30 checks passed (its record check included). `runs/signoff.csv` comes from r22's sign-off run, and `make
+write-views` built and checked all 15 hand-off views of the release
+database. Setup at SS aged is met by 7.1 ps (a bank write path, R8),
+hold by 2.5 ps at SS aged and 3.3 ps at FF (`mem_rsp_data` inputs), and
+port register skew, clock and data slew, routing, LVS, DRC, the `rtl`
+comparison, gate-level simulation, faults, power and IR all pass. Timing
+that crosses a macro, power and IR rest on the macros' typical-only view
+and are estimates.
 
-The miss has one cause: the second round's repair left +10.0 ps in its
-view, and one net of a buffer that it inserted came back from the reroute
-with 20.0 fF of wire where its placement estimate had 14.9 fF, which took
-11.6 ps. Over that round's 142 changed nets the routed wire capacitance
-is 14% above the estimate in all and 33% above it at the 90th percentile.
-The slow role's repair now estimates the nets that it changes with 1.3
-times the wire resistance and capacitance (`ECO_ESTIMATE_SCALE`,
-`0eb38d5`), while every net that it leaves alone keeps its extracted
-parasitics. Read that way on r21's rerouted database, the missing path
-reads 4.9 ps below its routed slack, where the plain estimate read it
-11.6 ps above. No whole run has used the scaled estimates yet.
+Among the own checks of that run, the scan shift through all 16 chains,
+the four-state reset on the netlist, the clock slew at SS and FF, the
+aged slack in both modes (crossings +3.6 ps at FF and +29.8 ps at SS)
+and the cell check pass. The trunk report fails (164 runs over the stub
+limit) and stands in `signoff/pending`; it is the one own check open.
 
-r20 (`runs/r20_second_eco_round.rst`) ran the stage's sessions a second
-time by hand on r19's ECO output and reached SIGNOFF PASS, 29 checks
-passed, setup +4.2 ps; it is a trial, not a `make signoff` from a clean
-checkout, and r21's rounds did not repeat it, since its route stage and
-first round differ from r19's (setup -12.8 ps after the first round
-against r19's -4.9 ps), though the inputs are the same.
+The stages up to detailed routing of r22 were kept by their content
+stamps (synthesis to placement from `make route` on `aa669c7`, the clock
+tree to detailed route from r21 on `757eafe`; the commits since change
+none of their inputs), so the release's routed database before the ECO
+stage is r21's. Identical inputs do not route identically: r21's first
+ECO round ended at -12.8 ps, where r19's, on the same inputs, ended at
+-4.9 ps. A rebuild from synthesis may therefore end a few ps from r22's
+figures.
 
-The runs before r19 are in `runs/`: r14 and r15 took the current RTL and
-synthesis through sign-off, r16 fixed the causes read from them (scan
-enable tree, scan chain ends at the port registers' mean arrival, repair
-with a slew margin after global routing, a longer detailed route, lifted
-trunk guides), r17 and r18 were trials of the ECO stage on r16's routed
-database, and r19 was the first whole run through the ECO stage with one
-round.
+What closed setup: the ECO stage's slow session estimates the nets that
+its repair makes or changes with 1.3 times the wire resistance and
+capacitance (`0eb38d5`, after r21 missed by 0.5 ps where one new net
+routed a third heavier than its estimate), and it repairs hold after
+estimating those nets again with the plain values (`f34cf88`, after a
+trial whose heavier wires hid a 0.4 ps hold miss).
+
+The runs before r22 are in `runs/`: r14 and r15 took the current RTL and
+synthesis through sign-off, r16 fixed the causes read from them, r17 and
+r18 were trials of the ECO stage, r19 was the first whole run through it
+(setup -4.9 ps), r20 a second round by hand (SIGNOFF PASS, a trial), and
+r21 the first `make signoff` with two rounds (setup -0.5 ps).
 
 Closed:
 - specification, interface, review table and reference model;
@@ -116,36 +114,33 @@ Closed:
   to 47, two memory lines that differ only in that bit within one line, so
   a coalescer line compare that loses the bit fails the bench by its data.
   The sign-off's faults check keeps this for bit 40
-  (`tests/faults/line_compare_bit40.patch`, passed in r21's sign-off); the
+  (`tests/faults/line_compare_bit40.patch`, passed in r22's sign-off); the
   same fault at each of bits 24 to 47 was run once on the bench of this
   change and failed the patterns run every time, where the bench with the
   earlier image, which repeated every 2^24 bytes, passed all 24;
 - register arrays mapped to flip-flops before synthesis
   (`flow/synth_memories.tcl`), so that the `rtl` comparison pairs every
   register (r15, r16);
-- the four-state reset simulation, in CI on the RTL and on the r21 netlist;
-- the scan shift simulation through all 16 chains on the r21 netlist;
-- routing, LVS and DRC, hold at every corner and every data pin's slew
-  (r21);
-- port register skew at every corner and clock slew at SS, TT and FF (r21);
-- the clk and aclk crossings' hold at both ends of the window (R10);
+- the four-state reset simulation, in CI on the RTL and on the r22 netlist;
+- the scan shift simulation through all 16 chains on the r22 netlist;
+- setup at SS aged, hold at every corner, routing, LVS and DRC and every
+  data pin's slew (r22);
+- port register skew at every corner and clock slew at SS, TT and FF (r22);
+- the aged slack report in both modes, and the clk and aclk crossings'
+  hold at both ends of the window (R10, r22);
+- the hand-off views of the release database (r22);
 - constraints for the `func` and `shift` modes, the long-life view, and the
   flow from synthesis to GDS, with `make signoff` and the project's own
   checks.
 
 Open:
-- setup at SS aged (-0.5 ps, 1 endpoint, r21): a bank write path from
-  the crossbar's `data_q` registers (R8), where one net of a buffer that
-  the ECO stage's second round inserted routed a third heavier than its
-  estimate; the repair's estimate of changed nets is scaled since
-  (`0eb38d5`), and no whole run has used it yet;
-- the trunk layers (154 runs over the 0.5 um stub limit, r21). Three
-  attempts have missed them: the clock layer range for the trunk nets
-  (r05 to r07), the gated subtrees routed as signals so that only the main
-  trees keep M6 and M7 (r11), and the trunk guides lifted to M6 and M7
-  outside the pin cells (r16). What remains are escapes within a pin's
-  global-route cell, which the guides leave open from M1 to M5;
-- the aged slack report fails with the setup miss above;
+- the trunk layers (164 runs over the 0.5 um stub limit, r22; 154 in
+  r21). Three attempts have missed them: the clock layer range for the
+  trunk nets (r05 to r07), the gated subtrees routed as signals so that
+  only the main trees keep M6 and M7 (r11), and the trunk guides lifted
+  to M6 and M7 outside the pin cells (r16). What remains are escapes
+  within a pin's global-route cell, which the guides leave open from M1
+  to M5. The row stays in `signoff/pending` with its best figure;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -200,6 +195,8 @@ floorplan 1 and placement with its check 12. In r21 the clock tree took
 threads (39.1 GB at its peak), the ECO stage's two rounds 1 h 58 min
 (each about 10 minutes of repair and guides and 45 of detailed routing,
 38.2 GB), the final stage 7, sign-off 52 and the own checks about 22.
+In r22 the ECO stage took 2 h 9 min (routers 48 and 45 min, 38.8 GB at
+the peak), the final stage 8 minutes, sign-off 54 and the own checks 20.
 Detailed routing needs about 40 GB of memory, and sign-off's routing
 check about 12 GB, so nothing else large should run beside either on a
 48 GB machine.
@@ -241,7 +238,7 @@ views without rebuilding the flow stages.
   west edges and on M5 at the north and south edges, and VDD and VSS on the
   M9 straps. The tool's own obstructions are either every drawn shape,
   implant layers included, or the whole die on every layer, M9 over the
-  power pins included. We replace them with the whole die on M1 to M8,
+  power pins included. The flow replaces them with the whole die on M1 to M8,
   pulled back from each edge where a layer has pins by the pin depth and
   the layer's spacing. M8 holds the block's power mesh, so it is
   obstructed too.
@@ -274,7 +271,10 @@ checks that the fast model has the shorter clock insertion, and reads the
 GDS, netlist and SPEF headers. On r07's database `make write-views` took
 9 minutes on 4 threads, about 70 seconds for each of the seven OpenROAD
 sessions, and wrote 565 MB, most of it the GDS and the SPEF. On r19's
-database it took 8 min 33 s and 560 MB, and all 15 views passed.
+database it took 8 min 33 s and 560 MB, and all 15 views passed. On
+r22's, the release database, it took 10 min 14 s on 4 threads beside
+the own checks and the release run, wrote 560 MB, and all 15 views
+passed.
 
 ## Test command
 
