@@ -65,9 +65,9 @@ Release 1.0 is commit `f34cf88`, and it is signed off. Its run, r22
 (`runs/r22_release.rst`), is `make signoff SIGNOFF_ARGS=--record` on that
 commit and gives SIGNOFF PASS, 29 checks passed. `signoff run
 signoff/gather.toml --release` on the same final database gives SIGNOFF
-PASS, 30 checks passed (its record check included). `runs/signoff.csv` comes from r22's sign-off run, and `make
-write-views` built and checked all 15 hand-off views of the release
-database. Setup at SS aged is met by 7.1 ps (a bank write path, R8),
+PASS, 30 checks passed (its record check included). `runs/signoff.csv`
+comes from r22's sign-off run, and `make write-views` built and checked
+all 15 hand-off views of the release database. Setup at SS aged is met by 7.1 ps (a bank write path, R8),
 hold by 2.5 ps at SS aged and 3.3 ps at FF (`mem_rsp_data` inputs), and
 port register skew, clock and data slew, routing, LVS, DRC, the `rtl`
 comparison, gate-level simulation, faults, power and IR all pass. Timing
@@ -86,8 +86,10 @@ tree to detailed route from r21 on `757eafe`; the commits since change
 none of their inputs), so the release's routed database before the ECO
 stage is r21's. Identical inputs do not route identically: r21's first
 ECO round ended at -12.8 ps, where r19's, on the same inputs, ended at
--4.9 ps. A rebuild from synthesis may therefore end a few ps from r22's
-figures.
+-4.9 ps. A rebuild from synthesis may therefore end a few ps away from
+r22's figures, and with 7.1 ps of setup, 2.5 ps of hold and 2.3 ps of
+clk port skew to spare, it could miss where r22 passes; no such rebuild
+of `f34cf88` has been run.
 
 What closed setup: the ECO stage's slow session estimates the nets that
 its repair makes or changes with 1.3 times the wire resistance and
