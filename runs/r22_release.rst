@@ -167,9 +167,9 @@ check                  result  figure
 scan shift             pass    16 chains (15 of 986 or 987 flops, one of 114 on
                                aclk)
 four-state reset       pass    on the final netlist
-clock slew             pass    every clock pin within 50 ps at SS (worst 47.5 ps,
+clock slew             pass    every clock pin within 50 ps at SS (worst 45.8 ps,
                                a leaf buffer input under an emit gate) and FF
-                               (35.7 ps), both modes
+                               (35.6 ps), both modes
 trunk layers           fail    245 problems, 164 runs over the 0.5 um stub limit
                                (120 long escapes at a pin, 44 runs away from
                                pins); aclk and clk port chains clean; pending

@@ -45,7 +45,7 @@ estimates.
 | density by half (R5) | south fuller than north | 56.8% south, 42.2% north | r07 placement | met |
 | coverage | 90% of lines and branches | 99.4% and 98.9% | r22 sign-off | met |
 | mutants | at least 85% ('all'), 70% ('control') | 90% and 90% | r22 sign-off | met |
-| clock slew | at most 50 ps at every clock pin | 29.6 ps at TT (sign-off); own check: every clock pin within 50 ps at SS (worst 47.5 ps) and FF (35.7 ps) in both modes | r22 | met |
+| clock slew | at most 50 ps at every clock pin | 29.6 ps at TT (sign-off); own check: every clock pin within 50 ps at SS (worst 45.8 ps) and FF (35.6 ps) in both modes | r22 | met |
 | port register skew | within 45.5 ps of the mean | 43.2 ps at SS, 27.4 ps at TT, 19.4 ps at FF; none of 1,194 clk port registers over; aclk 56.2 ps of 90.9 at SS | r22 | met |
 | data slew | at most 100 ps | no pin over at SS, TT or FF (worst 96.6 ps at SS) | r22 | met |
 | clock trunks on M6 and M7 | every trunk run | 164 runs over the stub limit on tree buffer nets (120 long escapes at a pin, 44 runs away from pins), 245 problems in all; aclk chain and port chains clean | r22 | missed |
