@@ -287,6 +287,7 @@ lock,design,bench,coverage,mutants`, the flow through placement (failing on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset
-simulation on the RTL after its self-test. It took 22.7 minutes on 8
-threads in a clean clone of `2c5b9d9`. `.ci/run` installs what it needs
+simulation on the RTL after its self-test. It took 30.3 minutes on 8
+threads in a clean clone of `370f8f1`, run as `.ci/run` with no HOME and
+only PATH and the flow's variables set. `.ci/run` installs what it needs
 and calls it.
