@@ -26,7 +26,10 @@ sessions (steps):
    nets too, keeps its release 1.0 wire; the trunks' wires are marked
    FIXED and the detailed router repairs the block. It moves the signal
    wires that the new climbs cut, within the small regions where they
-   meet, rather than routing those nets again from their pins.
+   meet, rather than routing those nets again from their pins. Before
+   each pass, a net whose wire ends on a standard cell pin exactly on a
+   gcell line, away from the pin's access point, loses its wire and is
+   routed again (see edge_contacts).
 4. repair --trunks routed: the router does not apply corner spacing
    against a FIXED wire, so a second pass, with the trunks ROUTED, repairs
    what the first left beside them.
@@ -561,6 +564,80 @@ def set_wire_type(block, net, kind):
     encode_wire(block, net, ops)
 
 
+# PIN CONTACTS ON A WORKER'S EDGE
+# The detailed router works in boxes of whole gcells. In a box, it ties a
+# pin to a wire whose truncated end lies on the pin's metal in the box, and
+# then stops with DRT-1231 if none of the pin's access points lies in the
+# box too. A truncated end that lies exactly on a gcell line falls in the
+# boxes on both sides of it. Release 1.0's rebuilt database holds five such
+# ends, each on the M2 shape of a standard cell pin, where an earlier route
+# had cut its wire at a box edge while the pin's access point lies past the
+# line (run r26); the first repair pass stopped on one of them, the scan
+# enable pin of u_tracker/g_queue[3].data_q[307], in its third iteration,
+# whose boxes have an edge on that line. Such a net loses its wire before
+# each pass, and the router routes it again from its pins and guides. Ends
+# on the pins of the macros are left: in these databases they lie at the
+# centre of a pin 24 nm wide, and no pass has stopped on one.
+def edge_contacts(block, nets):
+    """Nets with a truncated wire end on a standard cell pin, on a gcell line, away from its access point."""
+    grid = block.getGCellGrid()
+    lines_x, lines_y = set(grid.getGridX()), set(grid.getGridY())
+    found = {}
+    for net in nets:
+        wire = net.getWire()
+        if wire is None:
+            continue
+        ends = []
+        layer = None
+        decoder = D()
+        decoder.begin(wire)
+        while True:
+            op = decoder.next()
+            if op == D.END_DECODE:
+                break
+            if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+                layer = decoder.getLayer().getName()
+            elif op == D.POINT_EXT:
+                x, y, ext = decoder.getPoint_ext()
+                if ext == 0 and (x in lines_x or y in lines_y):
+                    ends.append((layer, x, y))
+            elif op == D.TECH_VIA:
+                via = decoder.getTechVia()
+                bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+                layer = top if layer == bottom else bottom
+            elif op == D.VIA:
+                via = decoder.getVia()
+                bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+                layer = top if layer == bottom else bottom
+        if not ends:
+            continue
+        for term in net.getITerms():
+            inst = term.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            x0, y0 = inst.getLocation()
+            access = {(x0 + ap.getPoint()[0], y0 + ap.getPoint()[1]) for ap in term.getPrefAccessPoints()}
+            shapes = [(tl.getName(), r.xMin(), r.yMin(), r.xMax(), r.yMax()) for tl, r in term.getGeometries()]
+            for layer, x, y in ends:
+                if (x, y) in access:
+                    continue
+                if any(name == layer and a <= x <= c and b <= y <= d for name, a, b, c, d in shapes):
+                    found.setdefault(net.getName(), []).append(
+                        f"{inst.getName()}/{term.getMTerm().getName()} {layer} ({x / 1000:.3f}, {y / 1000:.3f})")
+    return found
+
+
+def clear_edge_contacts(block, keep):
+    found = edge_contacts(block, signal_nets(block))
+    held = sorted(set(found) & keep)
+    if held:
+        sys.exit(f"trunk eco: trunk nets with a wire end on a pin at a gcell line: {' '.join(held)}")
+    for name in sorted(found):
+        odb.dbWire_destroy(block.findNet(name).getWire())
+        print(f"trunk eco: {name} loses its wire for its end at a gcell line on {'; '.join(found[name])}")
+    print(f"trunk eco: {len(found)} nets lose their wires for an end on a pin at a gcell line")
+
+
 def step_repair(args):
     plan = read_json(os.path.join(args.work, "plan.json"))
     design = load(args.start)
@@ -568,6 +645,7 @@ def step_repair(args):
     for wires in args.apply or []:
         for name, ops in sorted(read_json(os.path.join(args.work, wires)).items()):
             encode_wire(block, block.findNet(name), ops)
+    clear_edge_contacts(block, set(plan["trunks"]))
     trunks = [block.findNet(name) for name in plan["trunks"]] if args.trunks == "fixed" else []
     for net in trunks:
         set_wire_type(block, net, "FIXED")
