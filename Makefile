@@ -207,6 +207,13 @@ trunk: final
 		    $(TRUNK_ORFS) do-6_final.sdc do-6_report do-gds && \
 		    cp $(TRUNK_RESULTS)/6_final.odb $(TRUNK_DB)"
 
+# The trunk nets' wires of the ECO's database, M6 and M7 apart from the
+# layers below (the picture of a run record).
+.PHONY: trunk-picture
+trunk-picture: trunk
+	openroad -no_init -python -exit eco/trunk_boxes.py $(TRUNK_DB) $(TRUNK_WORK)/plan.json $(ABS_BUILD)/trunk_boxes.tsv
+	$(PYTHON_EXE) eco/draw_trunks.py $(ABS_BUILD)/trunk_boxes.tsv $(ABS_BUILD)/trunks.png
+
 check-sdc: place
 
 # FLOORPLAN AND SCAN RULES
