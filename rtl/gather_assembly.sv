@@ -264,18 +264,31 @@ module gather_assembly (
         assign slot_size[s] = size_bits;
     end
 
-    // LOWEST COMPLETE SLOT
-    // A binary tree of pairs, six levels deep, so the read address settles
-    // in six multiplexer delays from the complete flags.
+    // ROTATING PICK OF A COMPLETE SLOT
+    // The pick takes the lowest complete slot above the last slot picked,
+    // else the lowest complete slot. A complete slot therefore leaves after
+    // at most 63 other lines. The slots above the last pick are held as a
+    // mask register, so both trees start from flops. Each tree is a binary
+    // tree of pairs, six levels deep, and one multiplexer chooses between
+    // them.
+    logic [63:0]           above_last;     // slots above the last slot picked
+    logic [63:0]           complete_above;
     logic [6:0][63:0]      tree_any;
     logic [6:0][63:0][5:0] tree_slot;
+    logic [6:0][63:0]      wrap_any;
+    logic [6:0][63:0][5:0] wrap_slot;
     logic                  any_complete;
     logic [5:0]            select_slot;
+
+    assign complete_above = complete & above_last;
 
     always_comb begin
         tree_any = '0;
         tree_slot = '0;
-        tree_any[0] = complete;
+        wrap_any = '0;
+        wrap_slot = '0;
+        tree_any[0] = complete_above;
+        wrap_any[0] = complete;
         for (int level = 1; level <= 6; level++) begin
             for (int node = 0; node < (64 >> level); node++) begin
                 tree_any[level][node] = tree_any[level-1][2*node] || tree_any[level-1][2*node+1];
@@ -284,12 +297,18 @@ module gather_assembly (
                 end else begin
                     tree_slot[level][node] = tree_slot[level-1][2*node+1] | (6'd1 << (level - 1));
                 end
+                wrap_any[level][node] = wrap_any[level-1][2*node] || wrap_any[level-1][2*node+1];
+                if (wrap_any[level-1][2*node]) begin
+                    wrap_slot[level][node] = wrap_slot[level-1][2*node];
+                end else begin
+                    wrap_slot[level][node] = wrap_slot[level-1][2*node+1] | (6'd1 << (level - 1));
+                end
             end
         end
     end
 
-    assign any_complete = tree_any[6][0];
-    assign select_slot = tree_slot[6][0];
+    assign any_complete = wrap_any[6][0];
+    assign select_slot = tree_any[6][0] ? tree_slot[6][0] : wrap_slot[6][0];
 
     // BANK READ
     // A line read into the bank outputs waits there while the output
@@ -321,6 +340,15 @@ module gather_assembly (
     always_ff @(posedge clk) begin
         if (issue) begin
             read_slot <= select_slot;
+        end
+    end
+
+    // After reset every slot counts as above the last pick.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            above_last <= '1;
+        end else if (issue) begin
+            above_last <= ~((64'd2 << select_slot) - 64'd1);
         end
     end
 

@@ -468,7 +468,10 @@ module gather_coalescer #(
   always_comb begin
     logic [3:0] rank;
 
-    ent_free = ~ent_valid;
+    // The entry on the fetch port is free in the cycle in which the
+    // tracker takes it, so a group of LANES distinct lines finds its
+    // entries while the port keeps one fetch a cycle.
+    ent_free = ~ent_valid | (fetch_entry & {ENTRIES{fetch_done}});
     rank = 4'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       free_rank[e] = rank[2:0];

@@ -115,6 +115,13 @@ module gather_tracker (
   );
 
   // OUTSTANDING TAGS
+  // A tag is outstanding from the edge at which the memory controller takes
+  // its fetch on mem_req until its response is kept. The handshake is
+  // registered and sets the bit one edge later, so at the cycle after a
+  // response's handshake the bits hold exactly the fetches taken before that
+  // edge, and the response is judged against them. A response with a tag
+  // whose fetch is still in the skid or output register, or was taken at the
+  // same edge, is dropped.
 
   logic [63:0]  outstanding;
   logic [1:0]   tag_runs [64];   // runs of the fetch less one
@@ -122,15 +129,31 @@ module gather_tracker (
   logic [5:0]   cap_tag;
   logic         cap_error;
   logic         keep;
+  logic         taken_valid;     // a fetch was taken at the last edge
+  logic [5:0]   taken_tag;
 
   assign keep = cap_valid & outstanding[cap_tag];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= mem_req_valid & mem_req_ready;
+    end
+  end
+
+  // The tag register loads every cycle, so no enable comes from the
+  // mem_req_ready port; it is read only under taken_valid.
+  always_ff @(posedge clk) begin
+    taken_tag <= mem_req_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
     end else begin
       for (int t = 0; t < 64; t++) begin
-        if (accept_fetch && alloc_tag == 6'(t)) begin
+        if (taken_valid && taken_tag == 6'(t)) begin
           outstanding[t] <= 1'b1;
         end else if (keep && cap_tag == 6'(t)) begin
           outstanding[t] <= 1'b0;
@@ -375,6 +398,9 @@ module gather_tracker (
       assert (!(free_valid && outstanding[free_tag]));
       assert (!(wr_phase && !fetch_ready));
       assert (!(accept_fetch && outstanding[alloc_tag]));
+      assert (!(taken_valid && outstanding[taken_tag]));
+      assert (!(taken_valid && keep && cap_tag == taken_tag));
+      assert (!(mem_req_valid && mem_req_ready && taken_valid && mem_req_tag == taken_tag));
       assert (!(keep && queue_count == 3'd4));
       assert (!(rec_valid && rec_data[37] == 1'b0));
       assert (!(rec_valid && rec_data[63:38] != '0));
