@@ -40,7 +40,7 @@ VALUES := --value "$(ORFS)"
 longlife:
 	@$(STAGE) longlife --stamp $(ROOT)/build/longlife.stamp \
 		--input flow/longlife.py --value "$(FLOW_HOME)" \
-		--output $(LONGLIFE)/derate.tcl --output $(LONGLIFE)/clock_trunk.tcl \
+		--output $(LONGLIFE)/derate.tcl \
 		-- "python3 flow/longlife.py --out $(LONGLIFE) --jobs $(STAGE_CORES)"
 
 # SYNTHESIS
@@ -90,7 +90,7 @@ cts: place
 # GLOBAL ROUTE: trunk layers, repair on routed parasitics
 grt: cts
 	@$(STAGE) grt --stamp $(STAMPS)/grt \
-		--input $(STAMPS)/cts $(addprefix --input ,flow/route_pre.tcl flow/route_post.tcl flow/route_trunk_guides.tcl $(FLOW_SETTINGS)) \
+		--input $(STAMPS)/cts $(addprefix --input ,flow/route_pre.tcl flow/route_post.tcl flow/route_trunk_guides.tcl flow/clock_trunk.tcl $(FLOW_SETTINGS)) \
 		--output $(RESULTS)/5_1_grt.odb \
 		-- "$(ORFS) do-5_1_grt"
 
@@ -172,8 +172,8 @@ TRUNK_RESULTS := $(ABS_BUILD)/results/asap7/gather/trunk
 TRUNK_WORK := $(ABS_BUILD)/trunk
 TRUNK_DB := $(ABS_BUILD)/trunk_final.odb
 TRUNK_ORFS := $(subst FLOW_VARIANT=base,FLOW_VARIANT=trunk,$(ORFS))
-TRUNK_SESSION := env LONGLIFE_DIR=$(LONGLIFE) openroad -no_init -python -exit $(ROOT)/eco/trunk_eco.py
-TRUNK_SCRIPTS := eco/trunk_eco.py eco/trunk_shapes.py flow/final_pre.tcl
+TRUNK_SESSION := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) openroad -no_init -python -exit $(ROOT)/eco/trunk_eco.py
+TRUNK_SCRIPTS := eco/trunk_eco.py eco/trunk_shapes.py flow/clock_trunk.tcl flow/final_pre.tcl
 
 # Each step of the ECO is a stage of its own with its own stamp, so that a
 # run restarts from the step whose inputs changed. The trunks' route took
@@ -413,9 +413,10 @@ write-views:
 			|| { tail -n 20 $(VIEW_LOGS)/liberty_$$corner.log; exit 1; }; \
 	done
 	cp -rL $(LONGLIFE) $(VIEWS)/longlife
+	cp flow/clock_trunk.tcl $(VIEWS)/longlife/clock_trunk.tcl
 	{ echo "database $(FINAL_DB)"; \
 	  echo "commit $$(git rev-parse --short HEAD)"; \
-	  echo "long-life view: longlife/, derived from \$$FLOW_HOME/platforms/asap7/lib/NLDM by flow/longlife.py (make longlife)"; \
+	  echo "long-life view: longlife/, derived from \$$FLOW_HOME/platforms/asap7/lib/NLDM by flow/longlife.py (make longlife), and the trunk rule flow/clock_trunk.tcl"; \
 	} > $(VIEWS)/MANIFEST
 	$(CHECK_TIME) python3 flow/check_views.py --selftest $(VIEWS) $(FINAL_DB)
 	$(CHECK_TIME) python3 flow/check_views.py $(VIEWS) $(FINAL_DB)

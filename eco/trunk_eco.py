@@ -79,50 +79,14 @@ def read_liberty(design):
 
 
 # TRUNK NETS
-# As the trunk report takes them: the nets of the clk and aclk trees that
-# are reached from each port through buffers and inverters alone, and that
-# drive only buffers and inverters.
+# The long-life view's rule (flow/clock_trunk.tcl), as the trunk report and
+# the route stages take it.
 def trunk_nets(design, block):
-    kinds = {}
-
-    def kind(master):
-        name = master.getName()
-        if name not in kinds:
-            if master.isBlock():
-                kinds[name] = "macro"
-            elif design.isBuffer(master) or design.isInverter(master):
-                kinds[name] = "buffer"
-            else:
-                kinds[name] = "other"
-        return kinds[name]
-
-    main = set()
-    front = []
-    for port in ("clk", "aclk"):
-        term = block.findBTerm(port)
-        if term is None or term.getNet() is None:
-            sys.exit(f"trunk eco: clock port {port} has no net")
-        front.append(term.getNet())
-    while front:
-        following = []
-        for net in front:
-            if net.getName() in main:
-                continue
-            main.add(net.getName())
-            for term in net.getITerms():
-                if term.isInputSignal() and kind(term.getInst().getMaster()) == "buffer":
-                    for output in term.getInst().getITerms():
-                        if output.isOutputSignal() and output.getNet() is not None:
-                            following.append(output.getNet())
-        front = following
-    trunks = []
-    for net in block.getNets():
-        if net.getSigType() != "CLOCK" or net.getName() not in main:
-            continue
-        loads = [term for term in net.getITerms() if term.isInputSignal()]
-        if loads and all(kind(term.getInst().getMaster()) == "buffer" for term in loads):
-            trunks.append(net)
-    if not trunks:
+    rule = os.path.join(os.environ["GATHER_ROOT"], "flow", "clock_trunk.tcl")
+    design.evalTclString(f"source {{{rule}}}")
+    names = design.evalTclString("join [lmap net [longlife_trunk_nets] {$net getName}] \\n").split()
+    trunks = [block.findNet(name) for name in names]
+    if not trunks or None in trunks:
         sys.exit("trunk eco: no trunk net found")
     return trunks
 

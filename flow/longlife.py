@@ -40,9 +40,6 @@ MACRO_EARLY = 0.90
 NET_LATE = 1.05
 NET_EARLY = 0.95
 
-# CLOCK TRUNK LAYERS
-TRUNK_LAYERS = ("M6", "M7")
-
 
 class ViewError(Exception):
     pass
@@ -217,38 +214,6 @@ set_timing_derate -early -net_delay {NET_EARLY}
 """
 
 
-def trunk_tcl():
-    bottom, top = TRUNK_LAYERS
-    return f"""\
-# Clock trunk routing rule: from the root to the last buffer level on {bottom} and {top}.
-set longlife_trunk_layers {{{bottom} {top}}}
-set longlife_trunk_bottom {bottom}
-set longlife_trunk_top {top}
-
-# Trunk nets drive only clock buffers or clock gates, never a register or a macro.
-proc longlife_trunk_nets {{}} {{
-    set trunks {{}}
-    foreach net [[ord::get_db_block] getNets] {{
-        if {{[$net getSigType] ne "CLOCK"}} continue
-        set sinks 0
-        set leaf 0
-        foreach term [$net getITerms] {{
-            if {{![$term isInputSignal]}} continue
-            incr sinks
-            set master [[$term getInst] getMaster]
-            if {{[$master isBlock] || ![string match "BUF*" [$master getName]] && ![string match "ICG*" [$master getName]]}} {{
-                set leaf 1
-            }}
-        }}
-        if {{$sinks > 0 && !$leaf}} {{
-            lappend trunks $net
-        }}
-    }}
-    return $trunks
-}}
-"""
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path("build/longlife"))
@@ -272,8 +237,7 @@ def main():
             print(f"{target}: {counts['clamped']} limits tightened, {counts['added']} added, {counts['clock']} clock pins")
 
     write_text(args.out / "derate.tcl", derate_tcl())
-    write_text(args.out / "clock_trunk.tcl", trunk_tcl())
-    print(f"{args.out}/derate.tcl, {args.out}/clock_trunk.tcl written")
+    print(f"{args.out}/derate.tcl written")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
     read_liberty $::env(LONGLIFE_DIR)/lib/$macro.lib
 }
 read_db $database
-source $::env(LONGLIFE_DIR)/clock_trunk.tcl
+source $::env(GATHER_ROOT)/flow/clock_trunk.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,81 +49,18 @@ if {$selftest} {
 }
 
 # NET CLASSES
-# A leaf net has a load other than a buffer or an inverter: a register, a
-# clock gate, a mux or a macro clock pin.
-set load_kinds [dict create]
-proc load_kind {master} {
-    global load_kinds
-    set name [$master getName]
-    if {![dict exists $load_kinds $name]} {
-        set cell [get_lib_cells -quiet */$name]
-        if {[$master isBlock]} {
-            set kind macro
-        } elseif {[llength $cell] == 0} {
-            error "no Liberty cell for master $name"
-        } elseif {[[lindex $cell 0] is_buffer] || [[lindex $cell 0] is_inverter]} {
-            set kind buffer
-        } else {
-            set kind other
-        }
-        dict set load_kinds $name $kind
-    }
-    return [dict get $load_kinds $name]
+# The trunk nets are those of the long-life view's definition, which takes
+# in the nets from each clock gate to its leaf buffers and the tree nets that
+# drive only clock gates. Every other clock net is a leaf net.
+set trunks [longlife_trunk_nets]
+set trunk_names [dict create]
+foreach net $trunks {
+    dict set trunk_names [$net getName] 1
 }
-
-# The trunks belong to the clk and aclk trees, reached from their ports
-# through buffers and inverters alone. Gated subtrees below the clock gates
-# are leaf wiring.
-set main_nets [dict create]
-set front {}
-foreach port {clk aclk} {
-    set term [$block findBTerm $port]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        error "clock port $port has no net"
-    }
-    lappend front [$term getNet]
-}
-while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-        if {[dict exists $main_nets [$net getName]]} continue
-        dict set main_nets [$net getName] 1
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term isInputSignal] && [load_kind [$inst getMaster]] eq "buffer"} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    set front $next
-}
-
-set trunks {}
 set leaves {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {![dict exists $main_nets [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $trunk_names [$net getName]]} {
         lappend leaves $net
-        continue
-    }
-    set loads 0
-    set leaf 0
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        incr loads
-        if {[load_kind [[$term getInst] getMaster]] ne "buffer"} {
-            set leaf 1
-        }
-    }
-    if {$loads == 0} continue
-    if {$leaf} {
-        lappend leaves $net
-    } else {
-        lappend trunks $net
     }
 }
 
@@ -237,12 +174,18 @@ proc pin_reach {segments boxes} {
 
 # The port chains are the buffers that flow/cts_post.tcl adds between each
 # clock port and its tree root.
-proc net_group {name} {
+proc net_group {net} {
+    set name [$net getName]
     if {$name eq "aclk" || [string match aclk_delay_net_* $name]} {
         return "aclk port and delay chain"
     }
     if {$name eq "clk" || [string match clk_root* $name]} {
         return "clk port chain"
+    }
+    foreach term [$net getITerms] {
+        if {[longlife_clock_cell [[$term getInst] getMaster]] eq "gate"} {
+            return "clock gate nets"
+        }
     }
     return "tree buffers"
 }
@@ -319,7 +262,7 @@ foreach net $trunks {
         } else {
             set kind "run away from pins"
         }
-        set key [list [net_group $name] $kind]
+        set key [list [net_group $net] $kind]
         dict incr run_count $key
         dict incr run_length $key $length
         if {$length > $stub_limit} {

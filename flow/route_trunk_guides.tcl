@@ -4,7 +4,7 @@
 # own (run r07). Each such guide box is moved to the trunk layer of its
 # direction, and every pin cell that it crosses gets a via stack up to that
 # layer. Guide boxes inside the pin cells stay where they are.
-source $::env(LONGLIFE_DIR)/clock_trunk.tcl
+source $::env(GATHER_ROOT)/flow/clock_trunk.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -97,69 +97,7 @@ proc trunk_outside {guide pin_cells} {
 }
 
 # TRUNK NETS
-# As in flow/report_trunk.tcl: clock nets reached from clk and aclk through
-# buffers and inverters, whose loads are all buffers or inverters.
-set ::buffer_masters [dict create]
-proc trunk_buffer {master} {
-    global buffer_masters
-    set name [$master getName]
-    if {![dict exists $buffer_masters $name]} {
-        set cell [get_lib_cells -quiet */$name]
-        if {[$master isBlock]} {
-            dict set buffer_masters $name 0
-        } elseif {[llength $cell] == 0} {
-            utl::error FLW 143 "trunk guides: no Liberty cell for master $name"
-        } else {
-            dict set buffer_masters $name [expr {[[lindex $cell 0] is_buffer] || [[lindex $cell 0] is_inverter]}]
-        }
-    }
-    return [dict get $buffer_masters $name]
-}
-
-set main_nets [dict create]
-set front {}
-foreach port {clk aclk} {
-    set term [$block findBTerm $port]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        utl::error FLW 144 "trunk guides: clock port $port has no net"
-    }
-    lappend front [$term getNet]
-}
-while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-        if {[dict exists $main_nets [$net getName]]} continue
-        dict set main_nets [$net getName] 1
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [trunk_buffer [[$term getInst] getMaster]]} {
-                foreach output [[$term getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    set front $next
-}
-
-set trunk_nets {}
-foreach name [dict keys $main_nets] {
-    set net [$block findNet $name]
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    set leaf 0
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        incr loads
-        if {![trunk_buffer [[$term getInst] getMaster]]} {
-            set leaf 1
-        }
-    }
-    if {$loads > 0 && !$leaf} {
-        lappend trunk_nets $net
-    }
-}
+set trunk_nets [longlife_trunk_nets]
 if {[llength $trunk_nets] == 0} {
     utl::error FLW 145 "trunk guides: no trunk net found"
 }
