@@ -12,9 +12,12 @@ and ordering rules are given in the interface document (Gather unit
 interface), and the function and clocking in the specification (Gather unit
 specification).
 
-This is release 1.0, commit ``f34cf88``, signed off by run r22 (``make
-signoff`` with the ECO stage's two rounds), whose sign-off figures and open
-items are in the README and in ``runs/r22_release.rst``. The figures below
+This is release 1.0, commit ``f34cf88``, run r22 (``make signoff`` with the
+ECO stage's two rounds). It is not signed off: the trunk report fails. Its
+sign-off figures and open items are in the README and in
+``runs/r22_release.rst``. Its layout is of the RTL before commit
+``6d4b90c``, which changed the assembly buffer's pick, the tracker's
+outstanding tags and the coalescer's free entries (README, Status). The figures below
 come from r22 unless a row names another run. The constraints, floorplan
 script and power grid script are those of r11 and r16, and r22's final
 database has the same pin shapes (1,290) and macro places (11) as r21's
@@ -475,8 +478,10 @@ the installed ASAP7 kit (``flow/longlife.py``). It only tightens the kit:
   the 6% end-of-life derate) and 1.05 at the others, 1.166 and 1.10 on the
   typical-only macros, early cell delays of 0.95 (0.90 on the macros), and
   nets 1.05 late and 0.95 early
-- ``clock_trunk.tcl``: the rule that clock trunks, from the root to the last
-  buffer level, lie on M6 and M7
+- ``clock_trunk.tcl``: the trunk net rule, a copy of ``flow/clock_trunk.tcl``.
+  Clock trunks run from the root to the last buffer level and lie on M6 and
+  M7, and ``longlife_trunk_nets`` lists them, the nets below the clock gates
+  that drive only leaf buffers included
 
 The sequential libraries also lose the condition on the clock gate's
 falling-only arc. Without that change OpenSTA passes no rising edge through a
@@ -488,7 +493,7 @@ to the installed flow. It writes ``build/longlife/``. The stage reruns only
 when ``flow/longlife.py`` or ``FLOW_HOME`` changes, so after a kit update in
 place the stamp ``build/longlife.stamp`` must be removed first. It was run in a
 clean clone of ``a356da6`` with 4 jobs. It took 6 s and wrote 51 Liberty
-files. Every one of them, with ``derate.tcl`` and ``clock_trunk.tcl``, equals
+files. Every one of them, with ``derate.tcl``, equals
 r07's (compared after decompression), and so does every file that r11 was
 timed with. r19 derived it afresh in its clean clone; r21 and r22 kept the one in their build folder by its stamp.
 

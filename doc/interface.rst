@@ -95,7 +95,8 @@ Registers
 
 Byte addresses are given. Every register is 32 bits. An access to an address
 not in the table, and a write to a read-only register, answer SLVERR and have
-no effect. Reads of a write-only register return 0 with OKAY.
+no effect. Reads of a write-only register return 0 with OKAY. Bits outside a
+register's fields read 0. COMMAND ignores every bit outside [5:0] and [9:8].
 
 =======  ==========  ====  ==================================================================
 offset   name        type  fields
@@ -105,7 +106,8 @@ offset   name        type  fields
                            [31:24] 64 tags
 0x008    STATUS      RO    [0] busy (a slot is in use)
 0x010    DROPS       RO    [15:0] responses dropped as stray or repeated, saturating
-0x014    MEMERRS     RO    [15:0] memory error responses accepted, saturating
+0x014    MEMERRS     RO    [15:0] error responses to outstanding fetches, saturating; a
+                           dropped response counts in DROPS only
 0x018    LINES       RO    lines returned, wrapping
 0x01C    ERRLINES    RO    [15:0] lines returned with a status other than OKAY, saturating
 0x020    STAGE0 ..   RW    descriptor word 0 to 7 (see the specification, section
@@ -123,7 +125,18 @@ and its valid bit as they were. A good commit writes the entry, sets its valid
 bit, and answers OKAY after the SRAM write, so a request that reaches the
 lookup after ``cfg_bvalid`` rises sees the new descriptor. An invalidate
 clears the valid bit. A read back copies the entry, valid or not, into the
-staging buffer. The counters are cleared by the clk-domain reset only.
+staging buffer. ``rst_n`` clears the valid bits. The descriptor SRAM keeps its
+content, so a read back after the reset returns the entry as last written
+(unknown after power-up). The counters are cleared by the clk-domain reset
+only.
+
+A read returns STATUS or a counter as it stands at one ``clk`` edge between
+its address handshake and its response. LINES and ERRLINES count a line at
+the edge after its ``fab_rsp`` handshake, and DROPS and MEMERRS count a
+response two edges after its ``mem_rsp`` handshake. STATUS.busy rises when a
+request's slot opens, 5 edges after its handshake on an idle unit (a request
+in the skid buffer holds no slot yet), and falls 3 edges after the handshake
+of the last line.
 
 Ordering and shared resources
 -----------------------------
@@ -138,7 +151,9 @@ two requests for one shadow line       served independently, each with its own s
 requests for one memory line           may share one fetch or use several; every element is placed
                                        exactly once either way
 lines in flight                        return in completion order; when several are complete, the
-                                       lowest slot number leaves first; the fabric matches by id
+                                       lowest complete slot above the slot that left last goes
+                                       first, else the lowest complete slot, so a complete line
+                                       leaves after at most 63 other lines; the fabric matches by id
 ids                                    not checked by the unit; the fabric must keep ids unique if it
                                        needs to tell lines apart
 a commit or invalidate during traffic  applies to lookups after its SRAM write; requests already
@@ -146,11 +161,15 @@ a commit or invalidate during traffic  applies to lookups after its SRAM write; 
 a commit while requests wait           the configuration access takes the SRAM port first and the
                                        request looks up one cycle later
 one slot                               held from the lookup until the line leaves; with all 64 in use,
+                                       the skid buffer takes two more requests and then
                                        ``fab_req_ready`` falls
 one tag                                held from issue until its last run is placed; with all 64 in
                                        use, no fetch issues and the coalescer stalls
 a repeated or stray response           accepted with ``mem_rsp_ready`` high, dropped and counted in
-                                       DROPS; the outstanding bit clears at the first acceptance
+                                       DROPS; a tag is outstanding from the edge at which the memory
+                                       controller takes its fetch until its response is accepted,
+                                       and a response is judged against the tags outstanding at the
+                                       edge that accepts it
 back-pressure on ``mem_req``           the fetch stays on the port until taken; a fall of
                                        ``mem_req_ready`` strands no fetch
 back-pressure on ``mem_rsp``           ``mem_rsp_ready`` is a flop; it falls while the response
@@ -169,16 +188,13 @@ aclk-domain reset during an access     the access gets no response; a command al
 Reset behaviour at the ports
 ----------------------------
 
-The fabric and memory ready and valid outputs are low from the third ``clk``
-edge after ``rst_n`` is sampled low until the reset has been released and the
-synchronizer has passed the release (two edges). The AXI4-Lite ready outputs
-are ``aclk`` flops, so they fall at the first ``aclk`` edge after the
-clk-domain reset is seen, which is the third or the fourth ``clk`` edge after
-``rst_n`` is sampled low, depending on the phase of ``aclk``. An AXI4-Lite
-address or data taken in that last cycle, or taken before the reset and not
-yet passed to the clk side, is answered SLVERR and never performed. An access
-offered in the first cycle in which a ready output is high again is taken
-normally.
+Edge 0 is the ``clk`` edge that samples ``rst_n`` low. The fabric and memory
+ready and valid outputs are low from edge 2, and the AXI4-Lite ready outputs
+from the first ``aclk`` edge at or after edge 2, until edge 2 after the edge
+that samples ``rst_n`` high. An AXI4-Lite address or data taken in the cycle
+before its ready output falls, or taken before the reset and not yet passed to
+the clk side, is answered SLVERR and never performed. An access offered in the
+first cycle in which a ready output is high again is taken normally.
 
 While the clk domain is in reset, ``fab_req_ready``, ``mem_rsp_ready``,
 ``mem_req_valid``, ``fab_rsp_valid``, ``cfg_awready``, ``cfg_wready`` and
@@ -201,3 +217,6 @@ What the SoC must provide
   least 4 ``aclk`` cycles.
 - Input delays within the budgets of the sign-off limits: 590 ps on the memory
   link, 410 ps on the fabric link and 910 ps on AXI4-Lite, each way.
+- A repeated response accepted no later than the edge at which the memory
+  controller takes the next fetch with its tag. The unit cannot tell a later
+  repeat from that fetch's response.

@@ -160,8 +160,10 @@ Coalescer (``gather_coalescer``)
 
    A group is accepted only when the number of free entries is at least the
    number of distinct memory lines among its valid lanes, whether those lines
-   hit or not, and otherwise it stalls whole. An entry that waits on the
-   fetch port is not free until the tracker takes it. A group with no valid
+   hit or not, and otherwise it stalls whole. The entry on the fetch port
+   counts as free in the cycle in which the tracker takes it, so at
+   ``LANES`` = 6 a group of six distinct lines finds its entries while the
+   port keeps one fetch a cycle. A group with no valid
    lane is always accepted. Because a group needs at most ``LANES`` (at most
    6) of the 8 entries, and a stalled group writes nothing, the oldest entry
    can always issue and the unit cannot deadlock.
@@ -205,7 +207,10 @@ Assembly buffer and line return (``gather_assembly``)
    element is placed. A complete line is read from all eight banks at once,
    bytes of elements past ``N`` and every byte of an error line are forced to
    0, and the line is registered at the west edge. When several lines are
-   complete, the lowest slot number leaves first.
+   complete, the lowest complete slot above the slot picked last leaves
+   first, else the lowest complete slot. A complete line therefore leaves
+   after at most 63 other lines. The slots above the last pick are held in a
+   register, so the pick starts from flops.
 
 Configuration (``gather_csr``)
    The AXI4-Lite slave runs on ``aclk``. Status, counters, the valid bits and
@@ -342,7 +347,12 @@ The main sizes follow from the rates and the link budgets.
 
 - One fetch issues and one response beat is placed per cycle, so a line of
   eight scattered 8-byte elements needs eight fetches and eight one-beat
-  responses and completes every 8 cycles once the pipeline is full.
+  responses and completes every 8 cycles once the pipeline is full, at every
+  ``LANES`` from 3 to 6. Lines of 16 scattered 4-byte and 64 scattered 1-byte
+  elements take 16 and 64 cycles.
+- Lines whose elements share memory lines can run below these rates where
+  the coalescer stalls a group: 8-byte elements in pairs (four fetches a
+  line) take 5 cycles a line at ``LANES`` = 3, where the index unit allows 4.
 - The 64 tags cover a memory latency of about 60 cycles at one fetch a cycle.
   Beyond that, issue stalls on the free list and the line rate falls in
   proportion.
@@ -389,8 +399,12 @@ The clock trees are built as follows.
 - The ``aclk`` tree gets a buffer chain at its root that brings its registers
   to the mean arrival of the ``clk`` registers in the configuration unit,
   which hold the other end of every crossing (R10).
-- The trunk nets of both trees (from the root to the last buffer level) are
-  routed on M6 and M7, and leaf nets on the signal layers.
+- The trunk nets of both trees run from the root to the last buffer level
+  and are routed on M6 and M7. A trunk net is reached from a clock port
+  through buffers, inverters and clock gates, and drives only those. This
+  takes in the net from each clock gate to its leaf buffers and a tree net
+  that drives only clock gates. Leaf nets, which drive registers or macros,
+  take the signal layers.
 - Clock slew is at most 50 ps at SS at every clock-tree pin.
 
 Resets
@@ -400,11 +414,13 @@ Each reset input passes through a two-flop synchronizer in its own domain,
 and every flop has a synchronous reset. Every clock-gate enable includes its
 domain's reset, so that the flops behind a gate see the reset.
 
-``rst_n`` resets the ``clk`` domain. It clears every descriptor to invalid,
-drops all work (slots, tags, fetches in flight, lines not yet returned) and
-clears the counters and the staging buffer. While it acts, ``fab_req_ready``,
-``mem_rsp_ready``, ``mem_req_valid``, ``fab_rsp_valid`` and every AXI4-Lite
-ready and valid output are low. An AXI4-Lite access that the clk-domain reset
+``rst_n`` resets the ``clk`` domain. It clears the valid bits, drops all work
+(slots, tags, fetches in flight, lines not yet returned) and clears the
+counters and the staging buffer. The descriptor SRAM keeps its content, so a
+read back after the reset returns the entry as last written (unknown after
+power-up). While it acts, ``fab_req_ready``, ``mem_rsp_ready``,
+``mem_req_valid``, ``fab_rsp_valid`` and every AXI4-Lite ready output are
+low. An AXI4-Lite access that the clk-domain reset
 interrupts gets exactly one response, SLVERR, and its effect is lost, so the
 master never hangs and no access is repeated. The SoC must reset the memory
 controller's side of the link together with ``rst_n``, so that no response to

@@ -48,7 +48,7 @@ estimates.
 | clock slew | at most 50 ps at every clock pin | 29.6 ps at TT (sign-off); own check: every clock pin within 50 ps at SS (worst 45.8 ps) and FF (35.6 ps) in both modes | r22 | met |
 | port register skew | within 45.5 ps of the mean | 43.2 ps at SS, 27.4 ps at TT, 19.4 ps at FF; none of 1,194 clk port registers over; aclk 56.2 ps of 90.9 at SS | r22 | met |
 | data slew | at most 100 ps | no pin over at SS, TT or FF (worst 96.6 ps at SS) | r22 | met |
-| clock trunks on M6 and M7 | every trunk run | 164 runs over the stub limit on tree buffer nets (120 long escapes at a pin, 44 runs away from pins), 245 problems in all; aclk chain and port chains clean. The trunk ECO leaves 19 runs over the limit (21 problems) in r24, whose database fails sign-off, and 31 (40 problems) in trial t25c, whose database passes the checks run on it so far | r22, r24, r25 | missed |
+| clock trunks on M6 and M7 | every trunk run | over the 171 main tree nets alone (the clock gate nets of the current rule not measured): 164 runs over the stub limit on tree buffer nets (120 long escapes at a pin, 44 runs away from pins), 245 problems in all; aclk chain and port chains clean. The trunk ECO leaves 19 runs over the limit (21 problems) in r24, whose database fails sign-off, and 31 (40 problems) in trial t25c, whose database passes the checks run on it so far | r22, r24, r25 | missed |
 | static IR drop | at most 3% per rail | 1.11% VDD, 1.11% VSS | r22 | met (estimate) |
 | routing | no router violation, open or short | clean after 7 passes (route stage, r21) and after 8 and 9 in the ECO rounds | r22 | met |
 | DRC | no error beyond a stock block's | clean | r22 | met |
@@ -61,93 +61,54 @@ stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
-Release 1.0 is commit `f34cf88`, and it is signed off. Its run, r22
-(`runs/r22_release.rst`), is `make signoff SIGNOFF_ARGS=--record` on that
-commit and gives SIGNOFF PASS, 29 checks passed. `signoff run
+The block is not signed off: the trunk report fails, and the block is
+accepted only when it signs off on the long-life view with both of its
+reports clean.
+
+Release 1.0 is commit `f34cf88`, and its run is r22
+(`runs/r22_release.rst`): `make signoff SIGNOFF_ARGS=--record` on that
+commit gives SIGNOFF PASS, 29 checks passed, and `signoff run
 signoff/gather.toml --release` on the same final database gives SIGNOFF
-PASS, 30 checks passed (its record check included). `runs/signoff.csv`
-comes from r22's sign-off run, and `make write-views` built and checked
-all 15 hand-off views of the release database. Setup at SS aged is met by 7.1 ps (a bank write path, R8),
-hold by 2.5 ps at SS aged and 3.3 ps at FF (`mem_rsp_data` inputs), and
-port register skew, clock and data slew, routing, LVS, DRC, the `rtl`
-comparison, gate-level simulation, faults, power and IR all pass. Timing
-that crosses a macro, power and IR rest on the macros' typical-only view
-and are estimates.
+PASS, 30 checks passed. `runs/signoff.csv` comes from r22. Every own
+check of r22 passes but the trunk report, which found 245 problems, 164
+of them runs over the stub limit, over the 171 nets of the main trees.
+Timing that crosses a macro, power and IR rest on the macros'
+typical-only view and are estimates.
 
-Among the own checks of that run, the scan shift through all 16 chains,
-the four-state reset on the netlist, the clock slew at SS and FF, the
-aged slack in both modes (crossings +3.6 ps at FF and +29.8 ps at SS)
-and the cell check pass. The trunk report fails (164 runs over the stub
-limit) and stands in `signoff/pending`; it is the one own check open.
+The RTL has changed since release 1.0 (`6d4b90c`):
+- the assembly buffer returns complete lines by rotating priority, so a
+  complete line leaves after at most 63 other lines;
+- the tracker judges a memory response against the fetches that the
+  memory controller had taken at the edge that accepted it, so a repeated
+  response is dropped even while its tag's next fetch waits to be taken;
+- the coalescer counts the fetch port's entry as free in the cycle in
+  which the tracker takes it, so `LANES` = 6 keeps one fetch a cycle.
 
-The fourth attempt at the trunk report, r24 (`runs/r24_trunk_eco.rst`),
-is a metal-only ECO of release 1.0's final database (`make trunk`, below
-under Sign-off). It took the report from 245 problems (164 runs over the
-stub limit) to 21 (19 over the limit, all long escapes at a tree buffer
-pin, none away from pins), moved no cell and kept the netlist, clock
-tree, pins and outline (sign-off's frozen check: 0 cells moved, 725 nets
-rerouted). But its database failed sign-off's routing check (408 rule
-violations, corner spacing and end-of-line), drc (96 sampled markers) and
-electrical (5 pins over the 100 ps data slew limit at SS, worst 103.6
-ps, on a window net that the ECO routed again 4% longer). Setup (+7.4
-ps at SS aged), hold (+3.4 ps at SS aged, +4.1 ps at FF), port register
-skew (42.5 ps at SS), clock slew, LVS, IR and the other 27 checks passed.
+The trunk net rule is now one file, `flow/clock_trunk.tcl` (`a26b983`),
+which the trunk report, the route stages, the trunk ECO and the hand-off
+view share. It takes in the nets from each clock gate to its leaf buffers
+and the tree nets that drive only clock gates, which the earlier report
+filed as leaves. No layout of the current RTL has been built or signed
+off, and the trunk report has not been run over the rule's nets. The
+targets table gives release 1.0's figures, which are of the earlier RTL.
 
-The trials of r25 (`runs/r25_trunk_repair.rst`) found the cause: the
-ECO's scratch sessions held every other net as special wires, and the
-detailed router does not apply corner spacing and end-of-line rules
-against them, nor against a wire marked FIXED. The ECO now writes the
-new trunk wires into the final database, where every other net keeps its
-wire, and repairs the whole block in two detailed-router passes, the
-first with the trunks FIXED and the second with them ROUTED; the window
-stage is gone. On r22's database (trial t25c) the router ended clean,
-the window nets grew 0.26% where r24's had grown 4.1%, and sign-off's
-frozen, slack, electrical, clocks and drc checks passed (the slew pins
-are gone; clk port register skew 43.0 ps at SS). The second pass moved
-trunks beside its violations, and the trunk report reads 40 problems, 31
-of them over the limit. Sign-off's routing check has not been run on
-that database. So there is no release 1.1 yet: release 1.0
-stands, `make signoff` judges its database, and `make signoff
-CHECK_VARIANT=trunk` runs the ECO and judges both.
-
-The stages up to detailed routing of r22 were kept by their content
-stamps (synthesis to placement from `make route` on `aa669c7`, the clock
-tree to detailed route from r21 on `757eafe`; the commits since change
-none of their inputs), so the release's routed database before the ECO
-stage is r21's. Identical inputs do not route identically: r21's first
-ECO round ended at -12.8 ps, where r19's, on the same inputs, ended at
--4.9 ps. A rebuild from synthesis may therefore end a few ps away from
-r22's figures, and with 7.1 ps of setup, 2.5 ps of hold and 2.3 ps of
-clk port skew to spare, it could miss where r22 passes; no such rebuild
-of `f34cf88` has been run. Two builds of `58d0ee0` to global route
-(r23, `runs/r23_repeat.rst`) matched r22's build and each other through
-placement and parted in the clock tree stage, where the slew repair gave
-the same cells other database ids in an order that follows memory
-addresses. Every stage now runs with address-space layout randomisation
-off (`flow/stage.py`), which made the two builds' clock tree databases
-equal byte for byte; their global route databases agree in every object
-read but not as files, and the detailed router was not compared. The
-stamps of release 1.0's stages do not change with this, and its database
-cannot be built again bit for bit.
-
-What closed setup: the ECO stage's slow session estimates the nets that
-its repair makes or changes with 1.3 times the wire resistance and
-capacitance (`0eb38d5`, after r21 missed by 0.5 ps where one new net
-routed a third heavier than its estimate), and it repairs hold after
-estimating those nets again with the plain values (`f34cf88`, after a
-trial whose heavier wires hid a 0.4 ps hold miss).
-
-The runs before r22 are in `runs/`: r14 and r15 took the current RTL and
-synthesis through sign-off, r16 fixed the causes read from them, r17 and
-r18 were trials of the ECO stage, r19 was the first whole run through it
-(setup -4.9 ps), r20 a second round by hand (SIGNOFF PASS, a trial), and
-r21 the first `make signoff` with two rounds (setup -0.5 ps).
+The trunk ECO (`make trunk`, below under Sign-off) is a metal-only change
+of the final database. On release 1.0's database it left 21 problems in
+r24 (`runs/r24_trunk_eco.rst`), but that database failed sign-off's
+routing, drc and electrical checks, and with the two repair passes of
+r25 (`runs/r25_trunk_repair.rst`) it left 40 problems in trial t25c,
+whose database passed the sign-off checks run on it (frozen, slack,
+electrical, clocks, drc). On a database rebuilt from a clean checkout,
+the first repair pass stopped with `DRT-1231` (r25). `1ec9d3b` removes
+the wire of a net whose end lies on a cell pin on a gcell line before
+each pass, and no recorded run has taken the ECO through sign-off since,
+so the `gather_trunk` routing row stays in `signoff/pending`.
 
 Closed:
 - specification, interface, review table and reference model;
 - RTL of every unit, with `LANES` = 3, frozen at `e04fc4e` but for the
   tracker's clock-gate enables, changed after r11 with r07's timing report
-  as their reason (`git log rtl/`);
+  as their reason, and the three mends of `6d4b90c` (`git log rtl/`);
 - top-level testbench of 11 runs, coverage and mutants in CI;
 - the bench's memory data depend on every address bit, and one or two wrong
   address bits change every byte of a line (the model's self-test in
@@ -164,19 +125,22 @@ Closed:
   register (r15, r16);
 - the four-state reset simulation, in CI on the RTL and on the r22 netlist;
 - the scan shift simulation through all 16 chains on the r22 netlist;
-- setup at SS aged, hold at every corner, routing, LVS and DRC and every
-  data pin's slew (r22);
-- port register skew at every corner and clock slew at SS, TT and FF (r22);
-- the aged slack report in both modes, and the clk and aclk crossings'
-  hold at both ends of the window (R10, r22);
-- the hand-off views of the release database (r22);
+- on release 1.0's layout (r22), of the RTL before `6d4b90c`: setup at SS
+  aged, hold at every corner, routing, LVS and DRC, every data pin's slew,
+  port register skew at every corner, clock slew at SS, TT and FF, the
+  aged slack report in both modes with the clk and aclk crossings' hold
+  at both ends of the window (R10), and the hand-off views;
 - constraints for the `func` and `shift` modes, the long-life view, and the
   flow from synthesis to GDS, with `make signoff` and the project's own
   checks.
 
 Open:
+- a layout of the current RTL and trunk rule, signed off, with the README's
+  targets from its run;
 - the trunk layers: release 1.0 has 245 problems, 164 of them runs over
-  the 0.5 um stub limit. Four attempts have missed them: the clock layer
+  the 0.5 um stub limit, counted over the 171 main tree nets alone; the
+  nets below the clock gates that the trunk rule now takes in have not
+  been measured. Four attempts have missed them: the clock layer
   range for the trunk nets (r05 to r07), the gated subtrees routed as
   signals (r11), the trunk guides lifted to M6 and M7 outside the pin
   cells (r16), and the metal-only ECO (r24, 21 problems; with the repair
@@ -202,8 +166,8 @@ Open:
   one does;
 - on a database rebuilt from a clean checkout, the repair's first pass
   stopped with `DRT-1231` (a scan enable pin without an access point in
-  the router's pin access), so `make signoff CHECK_VARIANT=trunk` from a
-  clean checkout stops at the trunk-repair stage (r25, last section);
+  the router's pin access, r25, last section). `1ec9d3b` answers it, and
+  no recorded run has gone through the trunk-repair stage since;
 - the placed cell count is about twice the 50,000 target even at the least
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
@@ -308,8 +272,7 @@ script is an input of the stage that built release 1.0's database.
 
 The trunk ECO (`make trunk`, `eco/trunk_eco.py`) is a metal-only change
 of the flow's final database, as a block owner makes one after a
-release. It keeps every cell where it is. The trunk nets, the nets of the
-clk and aclk trees that drive only buffers and inverters, lose their
+release. It keeps every cell where it is. The trunk nets of `flow/clock_trunk.tcl` lose their
 wires and are routed first and alone, on their guides of release 1.0, in
 a DEF scratch session where every other net is held as special wires
 and M2 to M5 are blocked but for a small window at each trunk pin, so
