@@ -157,17 +157,16 @@ final: eco
 		-- "$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 		    cp $(RESULTS)/6_final.odb $(ABS_BUILD)/final.odb"
 
-# METAL-ONLY TRUNK ECO (release 1.1)
-# The flow's final database is release 1.0's. Its trunk report failed on
-# runs below M6 at the clock buffers' pins and where trunks dipped below
-# M6 between them (eco/trunk_read.py reads what held each climb). The ECO
-# keeps every cell and changes only metal (eco/trunk_eco.py): the trunk
-# nets are routed first and alone, with M2 to M5 blocked but at their
-# pins, and their new wires go into the final database, where the detailed
-# router then moves the signal wires that the new climbs cut, in two
-# passes. Its database then takes the flow's final report and GDS steps in
-# a variant of its own, and signoff/gather_trunk.toml judges it against
-# the flow's final database.
+# METAL-ONLY TRUNK ECO
+# The route stages leave trunk runs below M6 at the clock buffers' pins and
+# where trunks dip below M6 between them (release 1.0's trunk report). The
+# ECO keeps every cell and changes only metal (eco/trunk_eco.py): the trunk
+# nets of flow/clock_trunk.tcl are routed first and alone, with M2 to M5
+# blocked but at their pins, and their new wires go into the final
+# database, where the detailed router then moves the signal wires that the
+# new climbs cut, in two passes. Its database then takes the flow's final
+# report and GDS steps in a variant of its own, and
+# signoff/gather_trunk.toml judges it against the flow's final database.
 TRUNK_RESULTS := $(ABS_BUILD)/results/asap7/gather/trunk
 TRUNK_WORK := $(ABS_BUILD)/trunk
 TRUNK_DB := $(ABS_BUILD)/trunk_final.odb
@@ -279,27 +278,24 @@ test: longlife
 # own check runs its self-test on a damaged input first. Every step runs
 # even after a failure, so that one run reports them all.
 #
-# CHECK_VARIANT=base (the default) runs the steps on the flow's final
-# database, release 1.0's. CHECK_VARIANT=trunk runs the sign-off command on
-# the flow's final database (signoff/gather.toml) and on the trunk ECO's
-# (signoff/gather_trunk.toml, which holds it to the first as frozen), and
-# the own checks on the ECO's; its database failed sign-off in r24
-# (routing, drc and electrical), so it is no release yet.
-CHECK_VARIANT ?= base
+# CHECK_VARIANT=trunk (the default) applies the trunk ECO to the flow's final
+# database and runs the sign-off command (signoff/gather_trunk.toml, which
+# holds the ECO's database to the flow's as frozen) and the own checks on
+# the ECO's database, which is the one handed over. CHECK_VARIANT=base runs
+# them on the flow's final database (signoff/gather.toml).
+CHECK_VARIANT ?= trunk
 ifeq ($(CHECK_VARIANT),trunk)
 CHECK_STAGE := trunk
 FINAL_DB := $(TRUNK_DB)
 CHECK_RESULTS := $(TRUNK_RESULTS)
 SIGNOFF_CONFIG := signoff/gather_trunk.toml
 SIGNOFF_OUT := build/signoff/trunk
-BASE_SIGNOFF_STEP := signoff-base-command
 else ifeq ($(CHECK_VARIANT),base)
 CHECK_STAGE := final
 FINAL_DB := $(ABS_BUILD)/final.odb
 CHECK_RESULTS := $(RESULTS)
 SIGNOFF_CONFIG := signoff/gather.toml
 SIGNOFF_OUT := build/signoff/full
-BASE_SIGNOFF_STEP :=
 else
 $(error CHECK_VARIANT is trunk or base)
 endif
@@ -314,15 +310,12 @@ CHECK_TIME := timeout 3600
 REPORT = $(CHECK_TIME) env GATHER_ROOT=$(ROOT) GATHER_BUILD=$(ABS_BUILD) LONGLIFE_DIR=$(LONGLIFE) REPORT_DB=$(FINAL_DB) \
 	REPORT_DIR=$(CHECK_REPORTS)
 CORNER_ROLES := SS:slow FF:fast
-SIGNOFF_STEPS := $(BASE_SIGNOFF_STEP) signoff-command scan-check reset-netlist-check clock-slew-check trunk-check aged-slack-check cells-check
+SIGNOFF_STEPS := signoff-command scan-check reset-netlist-check clock-slew-check trunk-check aged-slack-check cells-check
 
-.PHONY: signoff signoff-base-command $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff-base-command: final
-	signoff run signoff/gather.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS)
-
 signoff-command: $(CHECK_STAGE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 

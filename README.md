@@ -205,10 +205,13 @@ make and `setarch` from util-linux.
 
     make signoff
 
-It builds the design from a clean checkout to GDS (`make final`) and runs
-`signoff run signoff/gather.toml` (every check, both modes, slow and fast
-corners) and the project's own checks on the final database, each after
-a self-test on a damaged input: the scan shift simulation through every
+It builds the design from a clean checkout to GDS (`make final`), applies
+the metal-only trunk ECO to the final database (`make trunk`, below), and
+runs `signoff run signoff/gather_trunk.toml` (every check, both modes,
+slow and fast corners, with the ECO's netlist, clock tree, cells, pins
+and outline held to the final database's) and the project's own checks
+on the ECO's database, the one handed over, each after a self-test on a
+damaged input: the scan shift simulation through every
 chain, the four-state reset simulation on the final netlist, the clock
 slew at every clock-tree pin, the trunk report, the aged slack report
 and the SLVT share, outline and starting utilization. Only SIGNOFF PASS
@@ -216,13 +219,9 @@ from the sign-off command is signed off. The databases are built once,
 and the steps take them as they stand, so a change to the checkout while
 they run does not start a stage again.
 
-`make signoff CHECK_VARIANT=trunk` also applies the metal-only trunk ECO
-to the final database (`make trunk`, below), runs `signoff run
-signoff/gather_trunk.toml` on the ECO's database (which holds its
-netlist, clock tree, cells, pins and outline to the final database's),
-and runs the own checks on the ECO's database instead. The ECO's
-database has not yet passed a whole sign-off run (Status), so it is not
-the default.
+`make signoff CHECK_VARIANT=base` runs `signoff run signoff/gather.toml`
+and the own checks on the flow's final database instead, without the
+trunk ECO.
 
 Each own check writes its reports to
 `build/gather/checks/VARIANT-DIGEST/`, where DIGEST is the first 12 hex
@@ -293,9 +292,9 @@ classes the failing runs of a trunk report by it.
 
 It writes the views of the final database into `build/gather/views/` and
 checks them. Every view comes from `FINAL_DB` and the GDS from
-`FINAL_GDS`, which `CHECK_VARIANT` sets (`base`, the default, for the
-flow's final database, or `trunk` for the trunk ECO's,
-`build/gather/trunk_final.odb` and its GDS). `make write-views` writes and checks the
+`FINAL_GDS`, which `CHECK_VARIANT` sets (`trunk`, the default, for the trunk
+ECO's database, `build/gather/trunk_final.odb`, and its GDS, or `base`
+for the flow's final database). `make write-views` writes and checks the
 views without rebuilding the flow stages.
 
 | view | files | written by |
