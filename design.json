@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=wide",
-      "+test=merges"
+      "+test=merges",
+      "+test=ordering"
     ]
   },
   "spec": "doc/spec.rst",

@@ -441,6 +441,7 @@ module gather_tb;
         logic [511:0] data;
         logic [1:0] status;
         int accept_edge;
+        int returned_before;    // lines returned before its request handshake
     } flight_t;
 
     request_t send_queue [$];
@@ -457,6 +458,7 @@ module gather_tb;
 
     int fab_req_percent = 100;
     int fab_rsp_percent = 100;
+    int fab_rsp_period = 0;     // when set, fab_rsp_ready is high one edge in this many
     int fab_rsp_stall = 0;
 
     bit rsp_was_stalled = 1'b0;
@@ -470,6 +472,8 @@ module gather_tb;
     int fab_rsp_stalls = 0;
     int lines_checked = 0;
     int return_edges [$];
+    int passed_limit = 0;       // when set, the most lines that may leave between a request and its line
+    int passed_most = 0;
 
     function automatic bit id_available();
         for (int i = 0; i < 256; i++) begin
@@ -544,6 +548,7 @@ module gather_tb;
         item.record = offered_request.record;
         expected_line(item.line, item.record, item.data, item.status);
         item.accept_edge = edge_number;
+        item.returned_before = lines_checked;
         flight[offered_id] = item;
         need_lines(offered_id, item.line, item.status);
         id_in_flight[offered_id] = 1'b1;
@@ -568,6 +573,11 @@ module gather_tb;
             report_fail($sformatf("line %07x (aperture %0d line %0d, record %0d) id %02x: status %0d expected %0d, word %0d %08x expected %08x",
                                   item.line, item.line[25:20], item.line[19:0], item.record, fab_rsp_id, fab_rsp_status, item.status,
                                   word, fab_rsp_data[32*word +: 32], item.data[32*word +: 32]));
+        end
+        if (lines_checked - item.returned_before > passed_most) passed_most = lines_checked - item.returned_before;
+        if (passed_limit > 0 && lines_checked - item.returned_before > passed_limit) begin
+            report_fail($sformatf("line %07x id %02x left after %0d other lines, requested at edge %0d", item.line, fab_rsp_id,
+                                  lines_checked - item.returned_before, item.accept_edge));
         end
         release_lines(fab_rsp_id);
         id_in_flight[fab_rsp_id] = 1'b0;
@@ -616,6 +626,9 @@ module gather_tb;
             fab_rsp_ready = 1'b0;
             fab_rsp_stall--;
         end
+        else if (fab_rsp_period > 0) begin
+            fab_rsp_ready = edge_number % fab_rsp_period == 0;
+        end
         else begin
             fab_rsp_ready = chance(fab_rsp_percent);
         end
@@ -657,6 +670,8 @@ module gather_tb;
     int last_fetch_edge = NO_EDGE;
     int last_response_edge = NO_EDGE;
     int response_edge [64];
+    int fetch_edge [64];
+    int shown_edge [64];        // last edge at which mem_req offered the tag
     bit stray_through_reset = 1'b0;
 
     int mem_req_mode = READY_RANDOM;
@@ -672,6 +687,7 @@ module gather_tb;
     int repeats_sent = 0;
     int strays_sent = 0;
     int stray_accept_edge = NO_EDGE;
+    int repeat_accept_edge = NO_EDGE;
     int mem_req_stalls = 0;
     int mem_rsp_stalls = 0;
 
@@ -730,6 +746,7 @@ module gather_tb;
         end
         tag_outstanding[mem_req_tag] = 1'b1;
         tag_line[mem_req_tag] = mem_req_addr;
+        fetch_edge[mem_req_tag] = edge_number;
         outstanding_count++;
         fetches_seen++;
         last_fetch_edge = edge_number;
@@ -755,7 +772,8 @@ module gather_tb;
             end
         end
         else begin
-            if (tag_outstanding[offered_response.tag]) begin
+            // A fetch taken at this same edge is not outstanding yet, so the response is dropped.
+            if (tag_outstanding[offered_response.tag] && fetch_edge[offered_response.tag] < edge_number) begin
                 report_fail($sformatf("tag %0d issued again before its runs could be placed", offered_response.tag));
                 tag_outstanding[offered_response.tag] = 1'b0;
                 outstanding_count--;
@@ -764,6 +782,7 @@ module gather_tb;
             if (offered_response.kind == REPEAT) repeats_sent++;
             else strays_sent++;
             if (offered_response.kind == STRAY) stray_accept_edge = edge_number;
+            else repeat_accept_edge = edge_number;
         end
     endfunction
 
@@ -804,6 +823,7 @@ module gather_tb;
             READY_LOW: mem_req_ready = 1'b0;
             default: mem_req_ready = chance(mem_req_percent);
         endcase
+        if (mem_req_valid) shown_edge[mem_req_tag] = edge_number;
         if (mem_req_valid && mem_req_ready && checks_on && !memory_in_reset) accept_fetch(edge_number);
         fetch_was_stalled = mem_req_valid && !mem_req_ready;
         if (fetch_was_stalled && checks_on) mem_req_stalls++;
@@ -2368,6 +2388,246 @@ module gather_tb;
         expect_read(REG_STATUS, 0, 32'h1, "STATUS at the end");
     endtask
 
+    // ORDERING
+    localparam int ENTRY_ROWS = 1;
+    localparam int ENTRY_SCATTER = 2;
+    localparam int ENTRY_PATTERN = 3;
+    localparam int ENTRY_INVALID = 9;
+
+    task automatic reset_unit(input string what);
+        drain(4000, what);
+        set_quiet_policies();
+        schedule_clk_reset(2, 8);
+        wait_until_edge(rst_start + rst_length + 8);
+    endtask
+
+    // Every line of ENTRY_ROWS is one memory line and one fetch. Lines 0 to 65 fill the
+    // 64 slots and the skid buffer while fab_rsp_ready is low. Then one line can leave
+    // every seven edges, and DESC requests refill each slot that frees.
+    task automatic complete_lines_in_turn();
+        int start;
+        int stop;
+        int line;
+        int returned;
+        int waiting;
+        int oldest;
+        set_quiet_policies();
+        commit_descriptor(ENTRY_ROWS, descriptor(48'h0000_0010_0000, 3, 64, 7500, 1, 1, 8, 512, 0, 0));
+        latency_min = 10;
+        latency_max = 10;
+        fab_rsp_percent = 0;
+        start = next_edge;
+        for (int row_line = 0; row_line < 66; row_line++) begin
+            send_line(ENTRY_ROWS, row_line);
+        end
+        wait_until_edge(start + 600);
+        if (flight_count != 66 || send_queue.size() > 0 || request_offered || outstanding_count > 0) begin
+            fatal($sformatf("complete lines: %0d lines taken, %0d waiting, %0d fetches outstanding after 600 edges",
+                            flight_count, send_queue.size() + int'(request_offered), outstanding_count));
+        end
+
+        // rotating return
+        // A request waits in the skid buffer while up to two lines leave, the second of them
+        // freeing the slot that it takes. The rotating pick then serves each of the other 63
+        // slots at most once before that slot comes round again, and the line is complete
+        // long before then.
+        passed_limit = 2 + 63;
+        passed_most = 0;
+        returned = lines_checked;
+        fab_rsp_period = 7;
+        line = 0;
+        stop = next_edge + 2000;
+        while (next_edge < stop) begin
+            while (send_queue.size() < 2) begin
+                send_line(ENTRY_INVALID, line);
+                line++;
+            end
+            @(posedge clk);
+        end
+        send_queue.delete();
+        waiting = 0;
+        oldest = -1;
+        for (int id = 0; id < 256; id++) begin
+            if (id_in_flight[id] && lines_checked - flight[id].returned_before > passed_limit) begin
+                waiting++;
+                if (oldest < 0 || flight[id].accept_edge < flight[oldest].accept_edge) oldest = id;
+            end
+        end
+        if (waiting > 0) begin
+            report_fail($sformatf("%0d lines still waiting after more than %0d other lines left, the oldest line %07x id %02x requested at edge %0d after %0d",
+                                  waiting, passed_limit, flight[oldest].line, oldest, flight[oldest].accept_edge,
+                                  lines_checked - flight[oldest].returned_before));
+        end
+        passed_limit = 0;
+        fab_rsp_period = 0;
+        fab_rsp_percent = 100;
+        drain(2000, "complete lines in turn");
+        $display("complete lines in turn: %0d lines returned, at most %0d others between a request and its line",
+                 lines_checked - returned, passed_most);
+        check_counters("complete lines in turn");
+    endtask
+
+    // Every element of ENTRY_SCATTER lies in its own memory line, so lines 0 to 9 need 80
+    // fetches and issue stops with all 64 tags in use.
+    task automatic fill_tags(input string what);
+        int stop;
+        set_quiet_policies();
+        commit_descriptor(ENTRY_SCATTER, descriptor(48'h0000_0100_0000, 3, 8000, 1, 1, 1, 192, 0, 0, 0));
+        mem_hold = 1'b1;
+        for (int line = 0; line < 10; line++) begin
+            send_line(ENTRY_SCATTER, line);
+        end
+        stop = next_edge + 2000;
+        while (outstanding_count < 64) begin
+            if (next_edge > stop) fatal($sformatf("%s: only %0d fetches outstanding with the responses held", what, outstanding_count));
+            @(posedge clk);
+        end
+        wait_edges(30);
+        if (outstanding_count != 64) fatal($sformatf("%s: %0d fetches outstanding with 64 tags", what, outstanding_count));
+    endtask
+
+    task automatic release_held(input string what);
+        mem_hold = 1'b0;
+        latency_min = 20;
+        latency_max = 20;
+        release_all();
+        drain(3000, what);
+        wait_edges(20);
+        check_counters(what);
+    endtask
+
+    // The response to tag 17 is taken while mem_req_ready is low, and the tag's next fetch
+    // waits on mem_req when the repeat comes.
+    task automatic repeat_behind_ready();
+        int tag;
+        int sent;
+        int offered;
+        string what;
+        what = "repeat behind a low mem_req_ready";
+        fill_tags(what);
+        tag = 17;
+        mem_req_mode = READY_LOW;
+        wait_edges(2);
+        release_tag(6'(tag), next_edge + 1);
+        while (tag_outstanding[tag]) @(posedge clk);
+        while (shown_edge[tag] <= response_edge[tag]) begin
+            if (next_edge > response_edge[tag] + 200) fatal($sformatf("%s: no fetch with tag %0d offered", what, tag));
+            @(posedge clk);
+        end
+        offered = shown_edge[tag];
+        sent = repeats_sent;
+        schedule_extra(6'(tag), tag_line[tag], next_edge + 2, REPEAT, 1'b0);
+        while (repeats_sent == sent) @(posedge clk);
+        wait_edges(12);
+        mem_req_mode = READY_RANDOM;
+        while (fetch_edge[tag] <= repeat_accept_edge) @(posedge clk);
+        $display("%s: tag %0d answered at edge %0d, next fetch offered at %0d, repeat taken at %0d, next fetch taken at %0d",
+                 what, tag, response_edge[tag], offered, repeat_accept_edge, fetch_edge[tag]);
+        wait_edges(40);
+        release_held(what);
+    endtask
+
+    // With mem_req_ready high, the next fetch of a freed tag is taken a fixed number of
+    // edges after its response. One tag measures that delay, and the next two get a
+    // repeat at the edge of that fetch and one edge before it.
+    task automatic repeat_at_fetch();
+        int tag;
+        int due;
+        int delay;
+        int sent;
+        int taken;
+        string what;
+        what = "repeat beside the next fetch";
+        fill_tags(what);
+
+        // delay from response to next fetch
+        tag = 20;
+        due = next_edge + 2;
+        release_tag(6'(tag), due);
+        while (fetch_edge[tag] <= due) begin
+            if (next_edge > due + 200) fatal($sformatf("%s: tag %0d not fetched again", what, tag));
+            @(posedge clk);
+        end
+        if (response_edge[tag] != due) fatal($sformatf("%s: response to tag %0d taken at edge %0d, offered at %0d", what, tag, response_edge[tag], due));
+        delay = fetch_edge[tag] - due;
+
+        // repeats at the fetch edge and one before
+        for (int early = 0; early <= 1; early++) begin
+            tag = 30 + 10 * early;
+            due = next_edge + 2;
+            sent = repeats_sent;
+            release_tag(6'(tag), due);
+            schedule_extra(6'(tag), tag_line[tag], due + delay - early, REPEAT, 1'b1);
+            while (fetch_edge[tag] <= due) begin
+                if (next_edge > due + 200) fatal($sformatf("%s: tag %0d not fetched again", what, tag));
+                @(posedge clk);
+            end
+            taken = fetch_edge[tag];
+            wait_edges(4);
+            if (response_edge[tag] != due || taken != due + delay) begin
+                report_fail($sformatf("%s: tag %0d answered at edge %0d and fetched again at %0d, expected %0d and %0d",
+                                      what, tag, response_edge[tag], taken, due, due + delay));
+            end
+            if (repeats_sent != sent + 1 || repeat_accept_edge != due + delay - early) begin
+                report_fail($sformatf("%s: repeat on tag %0d not taken at edge %0d", what, tag, due + delay - early));
+            end
+            $display("%s: tag %0d answered at edge %0d, repeat taken at %0d, next fetch taken at %0d",
+                     what, tag, response_edge[tag], repeat_accept_edge, taken);
+        end
+        wait_edges(40);
+        release_held(what);
+    endtask
+
+    // Scattered lines of 8, 4 and 1-byte elements take 8, 16 and 64 fetches each. The rate
+    // is taken between the returns of lines 10 and 58 of 60, and 2% over the fetch count is
+    // allowed for the ends of that window.
+    task automatic scattered_lines();
+        int sizes [3] = '{3, 2, 0};
+        int strides [3] = '{192, 64, 65};
+        int latencies [3] = '{1, 20, 48};
+        int line;
+        int target;
+        real cycles;
+        set_quiet_policies();
+        line = 0;
+        for (int pattern = 0; pattern < 3; pattern++) begin
+            commit_descriptor(ENTRY_PATTERN + pattern, descriptor(48'h0000_0100_0000, sizes[pattern], 64, 12500, 1, 1,
+                                                                   strides[pattern], 12288, 0, 0));
+            target = 64 >> sizes[pattern];
+            foreach (latencies[i]) begin
+                latency_min = latencies[i];
+                latency_max = latencies[i];
+                return_edges.delete();
+                for (int n = 0; n < 60; n++) begin
+                    send_line(ENTRY_PATTERN + pattern, line);
+                    line++;
+                end
+                drain(100 * 60 + 2000, $sformatf("scattered lines of %0d-byte elements", 1 << sizes[pattern]));
+                cycles = real'(return_edges[57] - return_edges[9]) / 48.0;
+                $display("scattered lines of %0d-byte elements, memory latency %0d: %0.3f cycles a line", 1 << sizes[pattern], latencies[i], cycles);
+                if (cycles > real'(target) * 1.02) begin
+                    report_fail($sformatf("scattered lines of %0d-byte elements, memory latency %0d: %0.3f cycles a line, over %0d",
+                                          1 << sizes[pattern], latencies[i], cycles, target));
+                end
+            end
+        end
+        check_counters("scattered lines");
+    endtask
+
+    task automatic run_ordering();
+        logic [31:0] data;
+        logic [1:0] response;
+        cfg_read(REG_CONFIG, data, response);
+        $display("CONFIG reads LANES %0d", data[7:0]);
+        complete_lines_in_turn();
+        reset_unit("before a repeat behind a low mem_req_ready");
+        repeat_behind_ready();
+        reset_unit("before repeats beside the next fetch");
+        repeat_at_fetch();
+        reset_unit("before scattered lines");
+        scattered_lines();
+    endtask
+
     // MAIN
     initial begin
         for (int i = 0; i < 256; i++) begin
@@ -2379,6 +2639,8 @@ module gather_tb;
             tag_outstanding[t] = 1'b0;
             tag_line[t] = '0;
             response_edge[t] = NO_EDGE;
+            fetch_edge[t] = NO_EDGE;
+            shown_edge[t] = NO_EDGE;
             entry_valid[t] = 1'b0;
             entry_from_file[t] = 1'b0;
             entry_desc[t] = '0;
@@ -2419,6 +2681,7 @@ module gather_tb;
             "errors": run_errors();
             "registers": run_registers();
             "resets": run_resets();
+            "ordering": run_ordering();
             default: fatal($sformatf("unknown test %s", test_name));
         endcase
 
