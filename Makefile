@@ -232,7 +232,7 @@ clean-build:
 
 # PROJECT TESTS
 SIGNOFF_JOBS ?= $(NUM_CORES)
-TEST_STEPS := model-test function-check reset-check check-floorplan early-check
+TEST_STEPS := model-test function-check reset-check lanes-check check-floorplan early-check
 
 .PHONY: test $(TEST_STEPS)
 
@@ -246,6 +246,37 @@ function-check: longlife
 reset-check:
 	python3 tb/reset_x/run.py selftest
 	python3 tb/reset_x/run.py rtl
+
+# BENCH AT LANES 6
+# Sign-off's bench runs the default LANES of 3 only. This check builds the same
+# bench, as sign-off builds it, against a copy of the RTL whose default is
+# LANES = 6, and runs the ordering and workload runs on it.
+LANES_DIR := build/lanes
+LANES_RUNS := ordering workload
+LANES_DEFAULT := ^    parameter int LANES = 3$$
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+lanes-check:
+	rm -rf $(LANES_DIR)
+	mkdir -p $(LANES_DIR)/rtl
+	cp $(RTL_FILES) $(LANES_DIR)/rtl/
+	@count=$$(grep -c '$(LANES_DEFAULT)' rtl/gather.sv); \
+	if [ "$$count" != 1 ]; then echo "lanes-check: the LANES default matched $$count lines of rtl/gather.sv, not one"; exit 1; fi
+	sed -i 's/$(LANES_DEFAULT)/    parameter int LANES = 6/' $(LANES_DIR)/rtl/gather.sv
+	$(VERILATOR_BENCH) --Mdir $(LANES_DIR)/obj --top-module gather_tb -o bench \
+		tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv) $(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/gather_tb.sv \
+		> $(LANES_DIR)/build.log 2>&1 || { tail -n 20 $(LANES_DIR)/build.log; exit 1; }
+	@failed=0; for run in $(LANES_RUNS); do \
+		$(LANES_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.909 > $(LANES_DIR)/$$run.log 2>&1; \
+		grep -E '^(BENCH|CONFIG|FIGURE|scattered|complete)' $(LANES_DIR)/$$run.log; \
+		if grep -q '^BENCH PASS$$' $(LANES_DIR)/$$run.log && ! grep -q '^BENCH FAIL' $(LANES_DIR)/$$run.log; then \
+			echo "LANES 6: run $$run passed"; \
+		else \
+			echo "LANES 6: run $$run FAILED"; failed=1; \
+		fi; \
+	done; exit $$failed
 
 early-check: place
 	signoff run signoff/gather.toml --early $(ABS_BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -261,7 +292,7 @@ test: longlife
 	@rm -rf $(TEST_LOGS); mkdir -p $(TEST_LOGS); \
 	run() { $(MAKE) --no-print-directory $$1 > $(TEST_LOGS)/$$1.log 2>&1; echo $$? > $(TEST_LOGS)/$$1.rc; }; \
 	( run check-floorplan; run early-check ) & \
-	for step in model-test function-check reset-check; do run $$step & done; \
+	for step in model-test function-check reset-check lanes-check; do run $$step & done; \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \

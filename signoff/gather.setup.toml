@@ -96,3 +96,20 @@ load_ff = 5.0
 [[fault]]
 patch = "tests/faults/line_compare_bit40.patch"
 fails = "bench"
+
+# A lowest-slot-first return lets a complete line wait without bound.
+[[fault]]
+patch = "tests/faults/fixed_line_priority.patch"
+fails = "bench"
+
+# A tag marked outstanding before the memory controller takes its fetch
+# places a repeated response into the next fetch's line.
+[[fault]]
+patch = "tests/faults/outstanding_at_issue.patch"
+fails = "bench"
+
+# The lost cycle shows at LANES 6 only, which sign-off's bench does not build.
+[[fault]]
+patch = "tests/faults/port_entry_busy.patch"
+command = "make lanes-check"
+says = "cycles a line, over 8"
