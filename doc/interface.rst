@@ -166,10 +166,11 @@ one slot                               held from the lookup until the line leave
 one tag                                held from issue until its last run is placed; with all 64 in
                                        use, no fetch issues and the coalescer stalls
 a repeated or stray response           accepted with ``mem_rsp_ready`` high, dropped and counted in
-                                       DROPS; a tag is outstanding from the edge at which the memory
-                                       controller takes its fetch until its response is accepted,
-                                       and a response is judged against the tags outstanding at the
-                                       edge that accepts it
+                                       DROPS; a response is kept only when the memory controller took
+                                       its tag's fetch at an earlier edge than the one that accepts
+                                       the response, and no response to that fetch was kept before;
+                                       a repeat accepted at the edge that takes the next fetch with
+                                       its tag is dropped
 back-pressure on ``mem_req``           the fetch stays on the port until taken; a fall of
                                        ``mem_req_ready`` strands no fetch
 back-pressure on ``mem_rsp``           ``mem_rsp_ready`` is a flop; it falls while the response

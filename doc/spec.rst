@@ -186,9 +186,12 @@ Fetch tracker (``gather_tracker``)
    Responses are captured in a register against the east edge, behind a
    ``mem_rsp_ready`` flop and ahead of a four-entry response queue. A
    response whose tag is not outstanding (stray or repeated) is accepted,
-   dropped and counted. A tag's outstanding bit clears when its response is
-   accepted, and the tag returns to the free list after its last run is
-   placed.
+   dropped and counted. A tag's outstanding bit is set from the registered
+   ``mem_req`` handshake, one edge after the memory controller takes the
+   fetch, and a response is judged in the cycle after its own handshake, so
+   it is kept only when its tag's fetch was taken at an earlier edge. The
+   bit clears when the response is kept, and the tag returns to the free
+   list after its last run is placed.
 
 Placement crossbar (``gather_xbar``)
    Moves one beat a cycle, up to 16 bytes of one run. In the cycle after the
@@ -352,7 +355,8 @@ The main sizes follow from the rates and the link budgets.
   elements take 16 and 64 cycles.
 - Lines whose elements share memory lines can run below these rates where
   the coalescer stalls a group: 8-byte elements in pairs (four fetches a
-  line) take 5 cycles a line at ``LANES`` = 3, where the index unit allows 4.
+  line) take 5 cycles a line at ``LANES`` = 3, where the index unit allows 4,
+  and 4 cycles at ``LANES`` = 6.
 - The 64 tags cover a memory latency of about 60 cycles at one fetch a cycle.
   Beyond that, issue stalls on the free list and the line rate falls in
   proportion.

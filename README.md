@@ -109,7 +109,10 @@ Closed:
 - RTL of every unit, with `LANES` = 3, frozen at `e04fc4e` but for the
   tracker's clock-gate enables, changed after r11 with r07's timing report
   as their reason, and the three mends of `6d4b90c` (`git log rtl/`);
-- top-level testbench of 11 runs, coverage and mutants in CI;
+- top-level testbench of 12 runs, coverage and mutants in CI; its
+  `ordering` run holds the tests of the three mends of `6d4b90c` (line
+  return bound, repeats beside a tag's next fetch, scattered-line rates),
+  and `make lanes-check` runs it and the workload at `LANES` = 6;
 - the bench's memory data depend on every address bit, and one or two wrong
   address bits change every byte of a line (the model's self-test in
   `make model-test`). The patterns run reads, for each address bit from 24
@@ -358,9 +361,10 @@ lock,design,bench,coverage,mutants`, the flow through placement (failing on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan check, and the four-state reset
-simulation on the RTL after its self-test. After the long-life view, the
-placement chain (the floorplan check, then the early sign-off) runs
-beside the other three, each step into `build/test/STEP.log`, and the
+simulation on the RTL after its self-test, and `make lanes-check` (the
+bench's `ordering` and `workload` runs on a copy of the RTL with `LANES` =
+6). After the long-life view, the placement chain (the floorplan check,
+then the early sign-off) runs beside the other four, each step into `build/test/STEP.log`, and the
 logs are printed in order at the end. It took 16 min 32 s on a clean
 clone of `3b012c8` (beside a views run), 19 min 10 s on one of `7be0304`
 (beside a detailed router run) and 18 min 43 s on one of `f4f99fd` (at
