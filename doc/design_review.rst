@@ -70,10 +70,16 @@ Findings of the first review
      - A second response for a tag still being placed is accepted, so its
        runs are placed twice and the tag is freed twice.
      - medium
-     - The outstanding bit clears at acceptance, and the tag is freed after
-       its last run is placed.
+     - The outstanding bit is set one edge after the memory controller
+       takes the fetch and clears when the response is kept, so a response
+       is kept only when its tag's fetch was taken at an earlier edge. The
+       tag is freed after its last run is placed.
      - ``+test=errors``: the same tag repeated 1, 2, 4 and 16 cycles after
        the first; DROPS counts them exactly and every line is right; pass.
+       ``+test=ordering``: a repeat while the tag's next fetch waits behind
+       a low ``mem_req_ready``, and repeats at and one edge before the edge
+       that takes that fetch, are dropped; pass (it failed on the RTL before
+       ``6d4b90c``).
    * - R7
      - A flop behind a clock gate whose enable is low during reset is never
        reset.
