@@ -460,29 +460,42 @@ module gather_coalescer #(
   end
 
   // FREE ENTRIES AND STALL
+  // The entry on the fetch port is free in the cycle in which the tracker
+  // takes it, so a group of LANES distinct lines finds its entries while the
+  // port keeps one fetch a cycle. It ranks after the idle entries, so
+  // fetch_done, which comes from the tracker late in the cycle, only
+  // selects at the end of the stall and reservation paths.
 
+  logic [ENTRIES-1:0] idle;         // free entries other than the port entry
   logic [ENTRIES-1:0] ent_free;
   logic [2:0]         free_rank [ENTRIES];
-  logic [3:0]         free_total;
+  logic [3:0]         idle_total;
+  logic               idle_enough;
+  logic               port_enough;
 
   always_comb begin
     logic [3:0] rank;
 
-    // The entry on the fetch port is free in the cycle in which the
-    // tracker takes it, so a group of LANES distinct lines finds its
-    // entries while the port keeps one fetch a cycle.
-    ent_free = ~ent_valid | (fetch_entry & {ENTRIES{fetch_done}});
+    idle = ~ent_valid;
+    ent_free = idle | (fetch_entry & {ENTRIES{fetch_done}});
     rank = 4'd0;
     for (int e = 0; e < ENTRIES; e++) begin
       free_rank[e] = rank[2:0];
-      rank = rank + {3'b000, ent_free[e]};
+      rank = rank + {3'b000, idle[e]};
     end
-    free_total = rank;
+    idle_total = rank;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fetch_entry[e]) begin
+        free_rank[e] = idle_total[2:0];
+      end
+    end
   end
 
   // A group waits until there is a free entry for each of its lines, hit or
   // not, so the stall does not depend on the compare below.
-  assign accept = cur_valid & free_total >= {1'b0, cur_total};
+  assign idle_enough = idle_total >= {1'b0, cur_total};
+  assign port_enough = idle_total + 4'd1 >= {1'b0, cur_total};
+  assign accept = cur_valid & (idle_enough | (fetch_done & port_enough));
 
   // COMPARE AND FIT
 
@@ -834,17 +847,35 @@ module gather_coalescer #(
   // The entry on the port stays valid and unchanged until the tracker takes it.
   always_comb begin
     fetch_line = '0;
-    fetch_runs = '0;
     fetch_record = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (fetch_entry[e]) begin
         fetch_line = fetch_line | ent_line[e];
-        fetch_runs = fetch_runs | (3'd4 - room_runs[e]);
         for (int r = 0; r < 4; r++) begin
           fetch_record[64*r +: RECW] = fetch_record[64*r +: RECW] | ent_rec[e][r];
           fetch_record[64*r + 37] = fetch_record[64*r + 37] | (room_runs[e] < 3'(4 - r));
         end
       end
+    end
+  end
+
+  // The port entry's run count is registered as the entry moves onto the
+  // port, where it no longer changes, so fetch_ready in the tracker, and the
+  // stall that fetch_done selects, start from flops.
+  logic [2:0] pick_runs;
+
+  always_comb begin
+    pick_runs = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pick[e]) begin
+        pick_runs = pick_runs | (3'd4 - room_runs[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_free) begin
+      fetch_runs <= pick_runs;
     end
   end
 
@@ -915,6 +946,11 @@ module gather_coalescer #(
         end
       end
       assert (fetch_runs != 3'd0 && fetch_runs <= 3'd4);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (fetch_entry[e]) begin
+          assert (fetch_runs == 3'd4 - room_runs[e]);
+        end
+      end
       assert (beats != 4'd0 && beats <= 4'd4);
     end
   end
