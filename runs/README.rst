@@ -36,6 +36,7 @@ r22   f34cf88   3          sign-off    +7.1         0.0       +2.5      0     0 
 r23   58d0ee0   3          repeat      --           --        --        --    --            --
 r24   c6b61d0   3          trunk ECO   +7.4         0.0       +3.4      --    408 rules     17,053
 r25   cd7baf7   3          ECO trial   --           --        --        --    0 router      17,053
+r27   29aea5e   3          global rt.  -94.6        -0.6      -20.3     0     --            --
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -127,3 +128,7 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r18_eco_guides_trial.rst``, ``r19_eco_through_signoff.rst``,
 ``r20_second_eco_round.rst``, ``r21_two_eco_rounds.rst``, ``r22_release.rst``,
 ``r23_repeat.rst``, ``r24_trunk_eco.rst``, ``r25_trunk_repair.rst``.
+
+r27 is ``make final`` from synthesis on the mended RTL and the trunk
+rule, stopped by the end of its session in detailed routing; its row is
+the global-route stage after repair (``r27_mended_rtl.rst``).

@@ -88,8 +88,12 @@ The trunk net rule is now one file, `flow/clock_trunk.tcl` (`a26b983`),
 which the trunk report, the route stages, the trunk ECO and the hand-off
 view share. It takes in the nets from each clock gate to its leaf buffers
 and the tree nets that drive only clock gates, which the earlier report
-filed as leaves. No layout of the current RTL has been built or signed
-off, and the trunk report has not been run over the rule's nets. The
+filed as leaves. No layout of the current RTL has been signed off, and
+the trunk report has not been run over the rule's nets. Run r27
+(`runs/r27_mended_rtl.rst`) builds the current RTL from synthesis; it
+reached detailed routing, with setup at -94.6 ps at SS after the
+global-route stage's repair (two endpoints, the enable of the tracker's
+`mem_req` register gate) and 1,093 trunk nets under the rule. The
 targets table gives release 1.0's figures, which are of the earlier RTL.
 
 The trunk ECO (`make trunk`, below under Sign-off) is a metal-only change
