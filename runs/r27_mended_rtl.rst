@@ -43,3 +43,9 @@ onto M6 and M7.
 
 Not yet run: detailed routing (it was running), the ECO stage, the trunk
 ECO, sign-off, the own checks and the views.
+
+.. image:: r27_placed.png
+
+Placement of r27, cells coloured by unit (``flow/unit_boxes.py`` and
+``flow/draw_placed.py``, the commands of ``make picture``, on its placed
+database).
