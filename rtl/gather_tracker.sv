@@ -206,16 +206,24 @@ module gather_tracker (
     skid_tag <= alloc_tag;
   end
 
+  // The output register's gate opens for any fetch held in the skid
+  // register or accepted, and out_free selects between the new fetch and
+  // the held one at the registers' inputs. The mem_req_ready port so feeds
+  // only register inputs, never a gate enable: a gate's clock leads its
+  // registers' clock, and the port's input budget leaves too little time
+  // for that lead and the gate's setup time.
   gather_clock_gate out_gate (
     .clk         (clk),
-    .enable      (out_load | rst),
+    .enable      (skid_valid | accept_fetch | rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    mem_req_addr <= skid_valid ? skid_line : fetch_line;
-    mem_req_tag <= skid_valid ? skid_tag : alloc_tag;
+    if (out_free || rst) begin
+      mem_req_addr <= skid_valid ? skid_line : fetch_line;
+      mem_req_tag <= skid_valid ? skid_tag : alloc_tag;
+    end
   end
 
   // RESPONSE CAPTURE
