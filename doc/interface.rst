@@ -3,7 +3,7 @@ Gather unit interface
 
 The gather unit has three links and a test port. Every output is driven from
 a flop, and every input goes to a flop, except ``mem_req_ready`` and
-``fab_rsp_ready``, which also gate the load of their own output register.
+``fab_rsp_ready``, which also control the load of their own output register.
 Every port is synchronous to ``clk`` except the AXI4-Lite port, which is
 synchronous to ``aclk``.
 

@@ -183,6 +183,10 @@ Fetch tracker (``gather_tracker``)
    to a skid register ahead of the ``mem_req`` output register. The tracker
    issues into the skid register only while it is free, judged from
    registered state, so a fall of ``mem_req_ready`` never strands a fetch.
+   The output register's clock gate opens for a fetch in the skid register
+   or one being accepted, and ``mem_req_ready`` decides at the registers'
+   inputs whether it loads or holds, so that the port, with its 590 ps
+   input budget, feeds no clock-gate enable.
    Responses are captured in a register against the east edge, behind a
    ``mem_rsp_ready`` flop and ahead of a four-entry response queue. A
    response whose tag is not outstanding (stray or repeated) is accepted,
