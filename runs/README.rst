@@ -130,5 +130,5 @@ Records: ``r01_first_count.rst``, ``r02_lanes3.rst``, ``r03_complete_flag.rst``,
 ``r23_repeat.rst``, ``r24_trunk_eco.rst``, ``r25_trunk_repair.rst``.
 
 r27 is ``make final`` from synthesis on the mended RTL and the trunk
-rule, stopped by the end of its session in detailed routing; its row is
-the global-route stage after repair (``r27_mended_rtl.rst``).
+rule, stopped after detailed routing for the tracker's gate enable fix;
+its row is the global-route stage after repair (``r27_mended_rtl.rst``).
