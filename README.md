@@ -82,7 +82,10 @@ The RTL has changed since release 1.0 (`6d4b90c`):
   memory controller had taken at the edge that accepted it, so a repeated
   response is dropped even while its tag's next fetch waits to be taken;
 - the coalescer counts the fetch port's entry as free in the cycle in
-  which the tracker takes it, so `LANES` = 6 keeps one fetch a cycle.
+  which the tracker takes it, so `LANES` = 6 keeps one fetch a cycle;
+- the tracker's `mem_req` output register gate no longer takes its
+  enable from the `mem_req_ready` port, which selects load or hold at the
+  registers' inputs instead (`7896025`, a timing fix found in r27).
 
 The trunk net rule is now one file, `flow/clock_trunk.tcl` (`a26b983`),
 which the trunk report, the route stages, the trunk ECO and the hand-off
@@ -90,11 +93,12 @@ view share. It takes in the nets from each clock gate to its leaf buffers
 and the tree nets that drive only clock gates, which the earlier report
 filed as leaves. No layout of the current RTL has been signed off, and
 the trunk report has not been run over the rule's nets. Run r27
-(`runs/r27_mended_rtl.rst`) builds the current RTL from synthesis; it
-reached detailed routing, with setup at -94.6 ps at SS after the
-global-route stage's repair (two endpoints, the enable of the tracker's
-`mem_req` register gate) and 1,093 trunk nets under the rule. The
-targets table gives release 1.0's figures, which are of the earlier RTL.
+(`runs/r27_mended_rtl.rst`) built the RTL of `29aea5e` to detailed
+routing, with setup at -94.6 ps at SS after the global-route stage's
+repair on the enable of the tracker's `mem_req` register gate, which
+`7896025` mends. Run r28 (`runs/r28_gate_enable.rst`) builds the current
+RTL from synthesis. The targets table gives release 1.0's figures, which
+are of the earlier RTL.
 
 The trunk ECO (`make trunk`, below under Sign-off) is a metal-only change
 of the final database. On release 1.0's database it left 21 problems in
@@ -112,7 +116,8 @@ Closed:
 - specification, interface, review table and reference model;
 - RTL of every unit, with `LANES` = 3, frozen at `e04fc4e` but for the
   tracker's clock-gate enables, changed after r11 with r07's timing report
-  as their reason, and the three mends of `6d4b90c` (`git log rtl/`);
+  as their reason, the three mends of `6d4b90c` and the `mem_req` gate
+  enable of `7896025` (`git log rtl/`);
 - top-level testbench of 12 runs, coverage and mutants in CI; its
   `ordering` run holds the tests of the three mends of `6d4b90c` (line
   return bound, repeats beside a tag's next fetch, scattered-line rates),
