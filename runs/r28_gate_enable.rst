@@ -43,8 +43,30 @@ budget) meet on the same paths; release 1.0's ECO met both on
 The trunk rule gives 1,085 trunk nets at the global-route stage; the
 guide lift moved 865 boxes of 91 of them onto M6 and M7.
 
-Not yet run: detailed routing (running when this record was written),
-the ECO stage, the trunk ECO, sign-off, the own checks and the views.
+Detailed routing ended with 0 violations, 885,296 um of wire, in
+1 h 36 min at 39.9 GB.
+
+Read on the routed database with the ECO stage's SS extraction (SS aged,
+propagated clocks), before any ECO repair: setup -43.1 ps, TNS -9.1 ns,
+hold -13.6 ps. The worst setup endpoints are ``fab_rsp_data`` output
+registers of the assembly unit (-43.1 ps); the worst from an input port
+are the ``mem_req_addr`` registers (-10.2 ps), whose path from
+``mem_req_ready`` passes a hold buffer that the global-route stage put on
+the port's net ahead of every load (30.5 ps), and whose clock (340.5 ps)
+is 66 ps earlier than the port budget's reference register (406.6 ps).
+The tracker's gate enable has +138.7 ps (placement parasitics).
+
+The ECO stage's first round (setup repair at SS on 1.3 times the wire
+estimates of the nets that it changes) ended at -40.7 ps on
+``u_tracker/mem_req_addr[10]``, TNS -1.6 ns, hold +3.0 ps, and FF hold
++4.3 ps, then began its reroute. That start was stopped by hand in the
+reroute, on a reading of the estimate that proved wrong (the extracted
+path is -8.8 ps; the estimate is the scaled one of the nets that repair
+changed), and the stage was started again from the routed database.
+
+Not yet run: the ECO stage's reroutes and second round (running when this
+record was written), the trunk ECO, sign-off, the own checks and the
+views.
 
 Trunk ECO on r27's routed database
 ----------------------------------
