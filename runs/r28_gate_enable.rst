@@ -59,7 +59,7 @@ The tracker's gate enable has +138.7 ps (placement parasitics).
 The ECO stage's first round (setup repair at SS on 1.3 times the wire
 estimates of the nets that it changes) ended at -40.7 ps on
 ``u_tracker/mem_req_addr[10]``, TNS -1.6 ns, hold +3.0 ps, and FF hold
-+4.3 ps, then began its reroute. That start was stopped by hand in the
++4.3 ps, then began its reroute. That start was stopped in the
 reroute, on a reading of the estimate that proved wrong (the extracted
 path is -8.8 ps; the estimate is the scaled one of the nets that repair
 changed), and the stage was started again from the routed database.
