@@ -304,8 +304,8 @@ script is an input of the stage that built release 1.0's database.
 The trunk ECO (`make trunk`, `eco/trunk_eco.py`) is a metal-only change
 of the flow's final database, as a block owner makes one after a
 release. It keeps every cell where it is. The trunk nets of `flow/clock_trunk.tcl` lose their
-wires and are routed first and alone, on their guides of release 1.0, in
-a DEF scratch session where every other net is held as special wires
+wires and are routed first and alone, on their guides in the final database,
+in a DEF scratch session where every other net is held as special wires
 and M2 to M5 are blocked but for a small window at each trunk pin, so
 that a trunk leaves M6 and M7 only to climb to its pins. The new trunk
 wires then go into the final database, where every other net keeps its
