@@ -34,7 +34,7 @@ OPENROAD := env GATHER_ROOT=$(ROOT) GATHER_BUILD=$(ABS_BUILD) LONGLIFE_DIR=$(LON
 FLOW_SETTINGS := flow/config.mk
 VALUES := --value "$(ORFS)"
 
-.PHONY: longlife synth floorplan place cts grt route eco final check-floorplan check-sdc picture clean-build views write-views
+.PHONY: longlife synth floorplan place cts grt route eco patch final check-floorplan check-sdc picture clean-build views write-views
 
 # LONG-LIFE VIEW
 longlife:
@@ -149,10 +149,40 @@ eco: route
 		    cp $(ECO_WORK)/round\$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
+# ECO PATCH: three repairs that the ECO stage's rounds do not make (hold
+# buffers off input port nets, a buffer after the mem_req registers' clock
+# gates, and a clock buffer for an early port register of wide reach), the
+# ECO stage's setup and hold repair after them at SS and FF, and a detailed
+# route of the changed nets among the finished routes of all others
+# (flow/eco_patch.tcl). It starts from the ECO stage's last round, so that
+# it runs again from there when its inputs change. ECO_PATCH=0 passes that
+# database on unchanged.
+ECO_PATCH ?= 1
+PATCH_WORK := $(ABS_BUILD)/patch
+PATCH_INPUT := $(ECO_WORK)/round$(if $(filter 1,$(ECO)),$(ECO_ROUNDS),0).odb
+PATCH_ENV := $(ECO_ENV) ECO_WORK=$(PATCH_WORK) ECO_PATCH_GATE_BUFFER=BUFx6f_ASAP7_75t_L
+PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco.tcl flow/route_pre.tcl constraints/func.sdc
+# A step: its name, corner, role, input, output and threads.
+PATCH_STEP = $(PATCH_ENV) ECO_PATCH_STEP=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
+	openroad -no_init -threads $(6) -exit -log $(PATCH_WORK)/$(1).log flow/eco_patch.tcl
+
+patch: eco
+	@$(STAGE) patch --stamp $(STAMPS)/patch \
+		--input $(STAMPS)/eco $(addprefix --input ,$(PATCH_SCRIPTS) $(FLOW_SETTINGS)) $(VALUES) \
+		--value "ECO_PATCH=$(ECO_PATCH) $(PATCH_ENV)" \
+		--output $(RESULTS)/5_route.odb \
+		-- "rm -rf $(PATCH_WORK) && mkdir -p $(PATCH_WORK) && \
+		    if [ $(ECO_PATCH) = 1 ]; then \
+		    $(call PATCH_STEP,SS,SS,slow,$(PATCH_INPUT),$(PATCH_WORK)/SS.odb,$(STAGE_CORES)) && \
+		    $(call PATCH_STEP,FF,FF,fast,$(PATCH_WORK)/SS.odb,$(PATCH_WORK)/FF.odb,$(STAGE_CORES)) && \
+		    $(call PATCH_STEP,route,SS,slow,$(PATCH_WORK)/FF.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_CORES)); \
+		    else cp $(PATCH_INPUT) $(RESULTS)/5_2_route.odb; fi && \
+		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
+
 # FINAL DATABASE, NETLIST AND GDS
-final: eco
+final: patch
 	@$(STAGE) final --stamp $(STAMPS)/final \
-		--input $(STAMPS)/eco $(addprefix --input ,flow/final_pre.tcl $(FLOW_SETTINGS)) \
+		--input $(STAMPS)/patch $(addprefix --input ,flow/final_pre.tcl $(FLOW_SETTINGS)) \
 		--output $(RESULTS)/6_final.odb --output $(RESULTS)/6_final.gds \
 		-- "$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 		    cp $(RESULTS)/6_final.odb $(ABS_BUILD)/final.odb"

@@ -1,0 +1,313 @@
+# ECO PATCH ON THE ECO STAGE'S DATABASE
+# Three repairs that the ECO stage's rounds do not make, then the stage's
+# own setup and hold repair, in one session a corner (ECO_PATCH_STEP SS or
+# FF), and a detailed route of the changed nets among the finished routes
+# of all others (ECO_PATCH_STEP route). Every cell that the patch does not
+# add, resize or move keeps its place, and every net whose pins it does not
+# change keeps its wire.
+#
+# 1. No hold buffer on an input port's net. The port's net drives only the
+#    port's input buffer, so a hold buffer there delays every path from the
+#    port. In r28 the second ECO round's hold repair put one (29 to 35 ps)
+#    ahead of mem_req_ready's input buffer, to mend 3.5 ps of hold at one
+#    register whose branch had its own hold buffer already, and setup from
+#    the port to the mem_req registers ended at -46.2 ps. Such buffers are
+#    taken out, the input ports' nets are set dont_touch, and hold repair
+#    then buffers the branch that misses.
+# 2. The mem_req registers later. They hang on the tracker's output
+#    register clock gates (u_tracker/out_gate), whose leaf buffers clocked
+#    them 66 ps before the register that the port budgets count from (341
+#    against 407 ps at SS in r28), so the paths from mem_req_ready had 66 ps
+#    less than their budget gives. Each of those gates gets a buffer after
+#    it (ECO_PATCH_GATE_BUFFER). Hold at the mem_req_tag registers, which
+#    the later clock costs about 15 ps (timing trial on r28), is left to
+#    hold repair.
+# 3. An early port register that reaches many endpoints. The ECO stage's
+#    port skew step leaves a register whose output reaches over 100
+#    endpoints alone; r28's reset synchroniser's last stage reaches 3,393
+#    and sign-off read it 53.6 ps before the mean, over the 45.5 ps limit.
+#    Here such a register gets a clock buffer, one at a time, while its
+#    worst setup slack stays above ECO_SETUP_MARGIN plus the delay added.
+source $::env(GATHER_ROOT)/flow/eco.tcl
+
+set step $::env(ECO_PATCH_STEP)
+set work $::env(ECO_WORK)
+
+# DETAILED ROUTE
+# In trial p1 (r28's ECO database) the global router's incremental mode
+# read the saved guides and routed a new buffer's nets in 17 s; the
+# detailed router keeps every finished wire and routes the nets without
+# one, as in the trunk ECO's repair passes.
+if {$step eq "route"} {
+    read_db $::env(ECO_INPUT)
+    set report $work/patch_route_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        utl::error FLW 141 "eco patch: [llength $unrouted] nets left without a wire: [lrange $unrouted 0 9]"
+    }
+    set markers 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set markers [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    if {$markers > 0} {
+        utl::error FLW 142 "eco patch: the route left $markers violations, see $report"
+    }
+    puts "eco patch: route clean"
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+
+set role [dict get {SS slow FF fast} $step]
+eco_load $::env(ECO_INPUT) $step $role
+eco_extract $work/patch_$step.spef
+eco_summary "$step before the patch"
+set block [ord::get_db_block]
+
+# CELLS AND CONNECTIONS BEFORE THE PATCH
+# eco_net_pins is the name that eco_plain_estimates (flow/eco.tcl) calls.
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [eco_net_pins $net]
+    }
+}
+# A clock buffer that the patch adds drives a clock net.
+proc patch_clock_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            $net setSigType CLOCK
+        }
+    }
+}
+
+# The global router reads the saved guides, with the route stage's layer
+# settings; the nets that the patch changes get new guides at the end.
+set ::env(GLOBAL_ROUTE_ARGS) ""
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(GATHER_ROOT)/flow/route_pre.tcl
+global_route -start_incremental
+
+# 1. INPUT PORT NETS
+set ports {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk rst_n aresetn}} {
+        lappend ports $port
+    }
+}
+if {$step eq "SS"} {
+    set taken 0
+    foreach port $ports {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [[$inst findITerm Y] getNet]
+            set loads [$out getITerms]
+            $iterm disconnect
+            foreach load $loads {
+                if {[$load getInst] ne $inst} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            puts "eco patch: hold buffer [$inst getName] taken off port [get_full_name $port]"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+            incr taken
+        }
+    }
+    puts "eco patch: $taken hold buffers taken off input port nets"
+}
+foreach port $ports {
+    set_dont_touch [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+}
+
+if {$step eq "SS"} {
+    # 2. MEM_REQ REGISTERS LATER
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match u_tracker/out_gate/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} {
+        utl::error FLW 143 "eco patch: no clock gate of u_tracker/out_gate found"
+    }
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $::env(ECO_PATCH_GATE_BUFFER) -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_patch_gate_buf -net_name eco_patch_gate_net
+        set added [[[$gate findITerm GCLK] getNet] getITerms]
+        foreach iterm $added {
+            if {[$iterm getInst] ne $gate} {
+                patch_clock_nets [$iterm getInst]
+                puts "eco patch: [[$iterm getInst] getName] ($::env(ECO_PATCH_GATE_BUFFER)) after [$gate getName]"
+            }
+        }
+    }
+
+    # 3. EARLY PORT REGISTERS OF WIDE REACH
+    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+    set margin $::env(ECO_SKEW_MARGIN)
+    set on_port_paths [dict create]
+    foreach cell [concat [get_fanout -from $ports -flat -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+        dict set on_port_paths [get_full_name $cell] 1
+    }
+    set sum 0.0
+    set count 0
+    set registers {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set sum [expr {$sum + [eco_latency $pin]}]
+        incr count
+        if {[dict exists $on_port_paths [get_full_name $cell]]} {
+            lappend registers $pin
+        }
+    }
+    set mean [expr {$sum / $count}]
+    set buffer [get_lib_cells BUFx2_ASAP7_75t_L]
+    foreach pin $registers {
+        set latency [eco_latency $pin]
+        if {$mean - $latency <= $limit - $margin} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set outputs [get_pins -of_objects $cell -filter "direction==output"]
+        set name [get_full_name $cell]
+        set start $latency
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        for {set added 0} {$added < 4 && $mean - $latency > $limit - 2 * $margin} {incr added} {
+            set slack 1e9
+            foreach output $outputs {
+                set value [get_property $output slack_max]
+                if {$value ne "" && $value < $slack} {
+                    set slack $value
+                }
+            }
+            if {$slack < $::env(ECO_SETUP_MARGIN) + 20.0} {
+                puts [format "eco patch: port register %s at %.1f ps before the mean keeps its clock: setup %.1f ps from it" \
+                    $name [expr {$mean - $latency}] $slack]
+                break
+            }
+            insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_patch_skew_buf -net_name eco_patch_skew_net
+            set driver [[[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]] getNet]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    patch_clock_nets [$iterm getInst]
+                }
+            }
+            set latency [eco_latency $pin]
+        }
+        puts [format "eco patch: port register %s from %.1f to %.1f ps before the mean of %.1f ps" \
+            $name [expr {$mean - $start}] [expr {$mean - $latency}] $mean]
+    }
+    eco_summary "SS after the patch's own edits"
+
+    # SETUP AND DESIGN REPAIR, as in the ECO stage's slow session
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+}
+eco_plain_estimates $pins_before $before
+eco_summary "$step before hold repair, plain estimates"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZE NEW AND RESIZED CELLS, with every other cell locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# NETS TO ROUTE AGAIN: each net whose pins changed, and each net of a cell
+# that the patch added, resized or moved. Their wires go; the global router
+# gives them new guides.
+set nets [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+        dict set nets $name 1
+    }
+}
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+foreach net $::route_gated_nets {
+    $net setSigType CLOCK
+}
+set guideless {}
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend guideless $name
+    }
+}
+if {[llength $guideless] > 0} {
+    utl::error FLW 144 "eco patch: [llength $guideless] changed nets have no guides: [lrange $guideless 0 9]"
+}
+puts "eco patch: $step: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
+eco_summary "$step after the patch"
+write_db $::env(ECO_OUTPUT)
