@@ -149,9 +149,10 @@ eco: route
 		    cp $(ECO_WORK)/round\$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# ECO PATCH: three repairs that the ECO stage's rounds do not make (hold
-# buffers off input port nets, a buffer after the mem_req registers' clock
-# gates, and a clock buffer for an early port register of wide reach), the
+# ECO PATCH: four repairs that the ECO stage's rounds do not make (hold
+# buffers off the nets of input ports that miss setup, a buffer after the
+# mem_req registers' clock gates, a clock buffer for an early port register
+# of wide reach, and larger output buffers near the slew limit), the
 # ECO stage's setup and hold repair after them at SS and FF, and a detailed
 # route of the changed nets among the finished routes of all others
 # (flow/eco_patch.tcl). It starts from the ECO stage's last round, so that

@@ -1,5 +1,5 @@
 # ECO PATCH ON THE ECO STAGE'S DATABASE
-# Three repairs that the ECO stage's rounds do not make, then the stage's
+# Four repairs that the ECO stage's rounds do not make, then the stage's
 # own setup and hold repair, in one session a corner (ECO_PATCH_STEP SS or
 # FF), and a detailed route of the changed nets among the finished routes
 # of all others (ECO_PATCH_STEP route). Every cell that the patch does not
@@ -11,8 +11,9 @@
 #    port. In r28 the second ECO round's hold repair put one (29 to 35 ps)
 #    ahead of mem_req_ready's input buffer, to mend 3.5 ps of hold at one
 #    register whose branch had its own hold buffer already, and setup from
-#    the port to the mem_req registers ended at -46.2 ps. Such buffers are
-#    taken out, the input ports' nets are set dont_touch, and hold repair
+#    the port to the mem_req registers ended at -46.2 ps. Where a port's
+#    worst setup slack is under ECO_SETUP_MARGIN, its hold buffers are
+#    taken out; every input port's net is set dont_touch, and hold repair
 #    then buffers the branch that misses.
 # 2. The mem_req registers later. They hang on the tracker's output
 #    register clock gates (u_tracker/out_gate), whose leaf buffers clocked
@@ -26,8 +27,11 @@
 #    port skew step leaves a register whose output reaches over 100
 #    endpoints alone; r28's reset synchroniser's last stage reaches 3,393
 #    and sign-off read it 53.6 ps before the mean, over the 45.5 ps limit.
-#    Here such a register gets a clock buffer, one at a time, while its
-#    worst setup slack stays above ECO_SETUP_MARGIN plus the delay added.
+#    Here such a register gets a clock buffer (BUFx2, under 20 ps at SS),
+#    one at a time, while its worst setup slack is at least
+#    ECO_SETUP_MARGIN plus 20 ps.
+# 4. An output buffer whose port misses or nears the slew limit gets one
+#    size larger (r28: 100.2 ps at mem_req_addr[17]).
 source $::env(GATHER_ROOT)/flow/eco.tcl
 
 set step $::env(ECO_PATCH_STEP)
@@ -118,15 +122,36 @@ foreach port [all_inputs] {
         lappend ports $port
     }
 }
+# A port keeps its hold buffers where its paths meet setup with the margin:
+# on the mem_rsp_data ports, whose input buffer feeds one register, the
+# buffer delays that one path alone.
+proc patch_port_value {port property} {
+    set value [get_property $port $property]
+    if {$value eq ""} {
+        utl::error FLW 145 "eco patch: no $property at port [get_full_name $port]"
+    }
+    return $value
+}
 if {$step eq "SS"} {
     set taken 0
     foreach port $ports {
         set net [[$block findBTerm [get_full_name $port]] getNet]
+        set holds {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
+            if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend holds $iterm
             }
+        }
+        if {[llength $holds] == 0} {
+            continue
+        }
+        set slack [patch_port_value $port slack_max]
+        if {$slack >= $::env(ECO_SETUP_MARGIN)} {
+            continue
+        }
+        foreach iterm $holds {
+            set inst [$iterm getInst]
             set out [[$inst findITerm Y] getNet]
             set loads [$out getITerms]
             $iterm disconnect
@@ -136,7 +161,8 @@ if {$step eq "SS"} {
                     $load connect $net
                 }
             }
-            puts "eco patch: hold buffer [$inst getName] taken off port [get_full_name $port]"
+            puts [format "eco patch: hold buffer %s taken off port %s, setup %.1f ps from the port" \
+                [$inst getName] [get_full_name $port] $slack]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $out
             incr taken
@@ -237,11 +263,64 @@ if {$step eq "SS"} {
         puts [format "eco patch: port register %s from %.1f to %.1f ps before the mean of %.1f ps" \
             $name [expr {$mean - $start}] [expr {$mean - $latency}] $mean]
     }
+    # 4. OUTPUT BUFFERS NEAR THE SLEW LIMIT
+    # Design repair judges the output buffer's pin, not the port beyond its
+    # wire: in r28 output2896 (BUFx2) gave 91.2 ps at its pin and sign-off
+    # read 100.2 ps at mem_req_addr[17], over the 100 ps limit. A buffer
+    # that drives an output port whose slew is within ECO_SLEW_MARGIN of
+    # the limit gets one size larger.
+    set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set slew_limit 100.0
+    set upsized 0
+    foreach port [all_outputs] {
+        set slew [patch_port_value $port slew_max]
+        if {$slew <= $slew_limit - $::env(ECO_SLEW_MARGIN)} {
+            continue
+        }
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+                continue
+            }
+            set index [lsearch -exact $ladder $size]
+            if {$index >= 0 && $index < [llength $ladder] - 1} {
+                set master "[lindex $ladder [expr {$index + 1}]]$flavour"
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                puts [format "eco patch: %s made %s for %.1f ps at port %s" [$inst getName] $master $slew [get_full_name $port]]
+                incr upsized
+            }
+        }
+    }
+    puts "eco patch: $upsized output buffers made one size larger"
     eco_summary "SS after the patch's own edits"
 
     # SETUP AND DESIGN REPAIR, as in the ECO stage's slow session
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+}
+if {$step eq "SS"} {
+    # Clock nets over 48 ps at a pin are named with their driver (the
+    # ECO stage's clock slew step makes only buffers larger).
+    foreach db_net [sta::find_all_clk_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > 48.0} {
+            foreach iterm [$db_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    puts [format "eco patch: clock net %s at %.1f ps, driven by %s (%s)" [$db_net getName] $worst \
+                        [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
+                }
+            }
+        }
+    }
 }
 eco_plain_estimates $pins_before $before
 eco_summary "$step before hold repair, plain estimates"
