@@ -127,26 +127,37 @@ ECO_ENV := env GATHER_ROOT=$(ROOT) LONGLIFE_DIR=$(LONGLIFE) GATHER_SDC=$(ROOT)/c
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 SIGNOFF_MODE=func
 ECO_SCRIPTS := flow/eco.tcl flow/eco_repair.tcl flow/eco_guides.tcl flow/eco_route.tcl constraints/func.sdc
 
+# Each round is a stage of its own with its own stamp, so that a run
+# stopped after a round starts again from the next one.
+ECO_ROUND_LIST := $(if $(filter 1,$(ECO)),$(shell seq 1 $(ECO_ROUNDS)))
+ECO_LAST := $(if $(ECO_ROUND_LIST),$(ECO_WORK)/round$(lastword $(ECO_ROUND_LIST)).odb,$(ABS_BUILD)/routed.odb)
+ECO_LAST_STAMP := $(if $(ECO_ROUND_LIST),$(STAMPS)/eco-round$(lastword $(ECO_ROUND_LIST)),$(STAMPS)/route)
+# A round's input: the routed database for the first, else the last round's.
+ECO_ROUND_STAMP = $(if $(filter 1,$(1)),$(STAMPS)/route,$(STAMPS)/eco-round$(shell expr $(1) - 1))
+ECO_ROUND_DB = $(if $(filter 1,$(1)),$(ABS_BUILD)/routed.odb,$(ECO_WORK)/round$(shell expr $(1) - 1).odb)
+ECO_ROUND = $(STAGE) eco-round$(1) --stamp $(STAMPS)/eco-round$(1) \
+	--input $(call ECO_ROUND_STAMP,$(1)) $(addprefix --input ,$(ECO_SCRIPTS) $(FLOW_SETTINGS)) $(VALUES) \
+	--value "$(ECO_ENV)" --output $(ECO_WORK)/round$(1).odb \
+	-- "work=$(ECO_WORK)/round$(1) && rm -rf \$$work $(ECO_WORK)/round$(1).odb && mkdir -p \$$work && \
+	    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
+		ECO_INPUT=$(call ECO_ROUND_DB,$(1)) ECO_OUTPUT=\$$work/repaired_SS.odb \
+		openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/repair_SS.log flow/eco_repair.tcl && \
+	    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast \
+		ECO_INPUT=\$$work/repaired_SS.odb ECO_OUTPUT=\$$work/repaired_FF.odb \
+		openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/repair_FF.log flow/eco_repair.tcl && \
+	    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/repaired_FF.odb ECO_OUTPUT=\$$work/guided.odb \
+		openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/guides.log flow/eco_guides.tcl && \
+	    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/guided.odb ECO_OUTPUT=$(ECO_WORK)/round$(1).odb \
+		openroad -no_init -threads $(ROUTE_CORES) -exit -log \$$work/route.log flow/eco_route.tcl"
+
 eco: route
-	@$(STAGE) eco --stamp $(STAMPS)/eco \
-		--input $(STAMPS)/route $(addprefix --input ,$(ECO_SCRIPTS) $(FLOW_SETTINGS)) $(VALUES) \
+	@mkdir -p $(ECO_WORK)
+	@$(foreach round,$(ECO_ROUND_LIST),$(call ECO_ROUND,$(round)) && ) \
+	$(STAGE) eco --stamp $(STAMPS)/eco \
+		--input $(ECO_LAST_STAMP) $(addprefix --input ,$(FLOW_SETTINGS)) $(VALUES) \
 		--value "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" \
 		--output $(RESULTS)/5_route.odb \
-		-- "rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) && cp $(ABS_BUILD)/routed.odb $(ECO_WORK)/round0.odb && \
-		    round=1 && while [ $(ECO) = 1 ] && [ \$$round -le $(ECO_ROUNDS) ]; do \
-		    work=$(ECO_WORK)/round\$$round && mkdir -p \$$work && \
-		    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
-			ECO_INPUT=$(ECO_WORK)/round\$$((round - 1)).odb ECO_OUTPUT=\$$work/repaired_SS.odb \
-			openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/repair_SS.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_WORK=\$$work SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast \
-			ECO_INPUT=\$$work/repaired_SS.odb ECO_OUTPUT=\$$work/repaired_FF.odb \
-			openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/repair_FF.log flow/eco_repair.tcl && \
-		    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/repaired_FF.odb ECO_OUTPUT=\$$work/guided.odb \
-			openroad -no_init -threads $(STAGE_CORES) -exit -log \$$work/guides.log flow/eco_guides.tcl && \
-		    $(ECO_ENV) ECO_WORK=\$$work ECO_INPUT=\$$work/guided.odb ECO_OUTPUT=$(ECO_WORK)/round\$$round.odb \
-			openroad -no_init -threads $(ROUTE_CORES) -exit -log \$$work/route.log flow/eco_route.tcl || exit 1; \
-		    round=\$$((round + 1)); done && \
-		    cp $(ECO_WORK)/round\$$((round - 1)).odb $(RESULTS)/5_2_route.odb && \
+		-- "cp $(ECO_LAST) $(RESULTS)/5_2_route.odb && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # ECO PATCH: four repairs that the ECO stage's rounds do not make (hold
@@ -160,7 +171,7 @@ eco: route
 # database on unchanged.
 ECO_PATCH ?= 1
 PATCH_WORK := $(ABS_BUILD)/patch
-PATCH_INPUT := $(ECO_WORK)/round$(if $(filter 1,$(ECO)),$(ECO_ROUNDS),0).odb
+PATCH_INPUT := $(ECO_LAST)
 PATCH_ENV := $(ECO_ENV) ECO_WORK=$(PATCH_WORK) ECO_PATCH_GATE_BUFFER=BUFx6f_ASAP7_75t_L
 PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco.tcl flow/route_pre.tcl constraints/func.sdc
 # A step: its name, corner, role, input, output and threads.

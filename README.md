@@ -290,7 +290,9 @@ extracted parasitics. A third session removes every wire and
 gives new guides only to the nets that repair made or moved out of their
 guides and to wire-bound slew nets; every other net gets its old guides
 back. A fourth session routes the block in detail. `ECO_ROUNDS` (2) rounds
-run, each on the last one's routed database.
+run, each on the last one's routed database and each a stage with its own
+stamp (`eco-round1`, `eco-round2`), so that a run stopped after a round
+starts again from the next.
 
 Before hold repair, each repair session prints a line labelled "before
 hold repair, plain estimates". In the slow session that is what it says:
