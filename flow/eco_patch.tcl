@@ -12,9 +12,9 @@
 #    ahead of mem_req_ready's input buffer, to mend 3.5 ps of hold at one
 #    register whose branch had its own hold buffer already, and setup from
 #    the port to the mem_req registers ended at -46.2 ps. Where a port's
-#    worst setup slack is under ECO_SETUP_MARGIN, its hold buffers are
-#    taken out; every input port's net is set dont_touch, and hold repair
-#    then buffers the branch that misses.
+#    worst setup slack is negative, its hold buffers are taken out;
+#    every input port's net is set dont_touch, and hold repair then
+#    buffers the branch that misses.
 # 2. The mem_req registers later. They hang on the tracker's output
 #    register clock gates (u_tracker/out_gate), whose leaf buffers clocked
 #    them 66 ps before the register that the port budgets count from (341
@@ -122,9 +122,9 @@ foreach port [all_inputs] {
         lappend ports $port
     }
 }
-# A port keeps its hold buffers where its paths meet setup with the margin:
-# on the mem_rsp_data ports, whose input buffer feeds one register, the
-# buffer delays that one path alone.
+# A port keeps its hold buffers where its paths meet setup: on the
+# mem_rsp_data ports, whose input buffer feeds one register, the buffer
+# delays that one path alone (9.4 and 9.7 ps of setup in r28).
 proc patch_port_value {port property} {
     set value [get_property $port $property]
     if {$value eq ""} {
@@ -133,42 +133,41 @@ proc patch_port_value {port property} {
     return $value
 }
 if {$step eq "SS"} {
-    set taken 0
+    set taken {}
     foreach port $ports {
         set net [[$block findBTerm [get_full_name $port]] getNet]
         set holds {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-                lappend holds $iterm
+                lappend holds [$inst getName]
             }
         }
         if {[llength $holds] == 0} {
             continue
         }
         set slack [patch_port_value $port slack_max]
-        if {$slack >= $::env(ECO_SETUP_MARGIN)} {
+        if {$slack >= 0.0} {
             continue
         }
-        foreach iterm $holds {
-            set inst [$iterm getInst]
-            set out [[$inst findITerm Y] getNet]
-            set loads [$out getITerms]
-            $iterm disconnect
-            foreach load $loads {
-                if {[$load getInst] ne $inst} {
-                    $load disconnect
-                    $load connect $net
-                }
-            }
+        foreach name $holds {
             puts [format "eco patch: hold buffer %s taken off port %s, setup %.1f ps from the port" \
-                [$inst getName] [get_full_name $port] $slack]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $out
-            incr taken
+                $name [get_full_name $port] $slack]
+            lappend taken $name
         }
     }
-    puts "eco patch: $taken hold buffers taken off input port nets"
+    # The resizer removes them, so that the nets that it joins get
+    # estimated parasitics: with the pins moved by hand, the estimator
+    # refused the next repair (EST-0104, inconsistent parasitics state).
+    if {[llength $taken] > 0} {
+        remove_buffers [get_cells $taken]
+    }
+    foreach name $taken {
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 146 "eco patch: hold buffer $name was not removed"
+        }
+    }
+    puts "eco patch: [llength $taken] hold buffers taken off input port nets"
 }
 foreach port $ports {
     set_dont_touch [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
