@@ -1,4 +1,4 @@
-# Sourced by flow/eco_repair.tcl and flow/eco_guides.tcl.
+# Sourced by flow/eco_repair.tcl, flow/eco_guides.tcl and flow/eco_patch.tcl.
 
 # ONE CORNER, ITS OWN ROLE
 # Each repair session loads one corner, so that the long-life derates of
@@ -227,4 +227,79 @@ proc eco_plain_estimates {pins_before insts_before} {
         incr count
     }
     puts "eco: plain wire estimates back for hold repair, $count changed nets estimated again"
+}
+
+# ONE SIZE LARGER
+# The cell takes the next size of its buffer family, and its nets are
+# estimated again: a master swapped by hand leaves their parasitics
+# marked stale, and the resizer's next command then stops (EST-0104).
+set eco_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc eco_upsize {inst} {
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $::eco_buffer_ladder $size]
+    if {$index < 0 || $index >= [llength $::eco_buffer_ladder] - 1} {
+        return ""
+    }
+    set master "[lindex $::eco_buffer_ladder [expr {$index + 1}]]$flavour"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+    }
+    return $master
+}
+
+# CLOCK SLEW
+# Design repair leaves clock nets alone. A clock net with a pin over 48 ps
+# on the extracted parasitics gets its driver one size larger.
+proc eco_clock_slew {} {
+    set upsized 0
+    foreach db_net [sta::find_all_clk_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= 48.0} {
+            continue
+        }
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [eco_upsize $inst]
+            if {$master ne ""} {
+                puts [format "eco: clock net %s at %.1f ps: driver %s made %s" [$db_net getName] $worst [$inst getName] $master]
+                incr upsized
+            } else {
+                puts [format "eco: clock net %s at %.1f ps: driver %s (%s) has no larger size here" \
+                    [$db_net getName] $worst [$inst getName] [[$inst getMaster] getName]]
+            }
+        }
+    }
+    puts "eco: $upsized clock drivers made one size larger"
+}
+
+# INPUT PORT NETS
+# Hold repair never buffers an input port's net: the net drives only the
+# port's input buffer, so a buffer there delays every path from the port.
+# In r28 the second round's hold repair put one (29 to 35 ps) ahead of
+# mem_req_ready's input buffer for 3.5 ps of hold at one register, and
+# setup from the port ended at -46.2 ps. With the port's net dont_touch,
+# hold repair buffers the branch that misses.
+proc eco_port_nets_dont_touch {} {
+    set block [ord::get_db_block]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk aclk rst_n aresetn}} {
+            continue
+        }
+        set_dont_touch [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+    }
 }

@@ -1,7 +1,7 @@
 # ECO PATCH ON THE ECO STAGE'S DATABASE
-# Four repairs that the ECO stage's rounds do not make, then the stage's
-# own setup and hold repair, in one session a corner (ECO_PATCH_STEP SS or
-# FF), and a detailed route of the changed nets among the finished routes
+# Four repairs that the ECO stage's rounds do not make, then the rounds'
+# own repairs (design, setup, port register skew and clock slew at SS,
+# hold at SS and FF), in one session a corner (ECO_PATCH_STEP SS or FF), and a detailed route of the changed nets among the finished routes
 # of all others (ECO_PATCH_STEP route). Every cell that the patch does not
 # add, resize or move keeps its place, and every net whose pins it does not
 # change keeps its wire.
@@ -159,8 +159,22 @@ if {$step eq "SS"} {
     # The resizer removes them, so that the nets that it joins get
     # estimated parasitics: with the pins moved by hand, the estimator
     # refused the next repair (EST-0104, inconsistent parasitics state).
+    # Its command takes the cells as found; given none, it would remove
+    # every buffer, the clock tree's too, so the count is checked first.
     if {[llength $taken] > 0} {
-        remove_buffers [get_cells $taken]
+        set cells [get_cells $taken]
+        if {[llength $cells] != [llength $taken]} {
+            utl::error FLW 147 "eco patch: [llength $cells] cells found for [llength $taken] hold buffers"
+        }
+        foreach name $taken {
+            set out [[[$block findInst $name] findITerm A] getNet]
+            unset_dont_touch [get_nets [$out getName]]
+        }
+        set count [llength [$block getInsts]]
+        rsz::remove_buffers_cmd $cells
+        if {$count - [llength [$block getInsts]] != [llength $taken]} {
+            utl::error FLW 148 "eco patch: [expr {$count - [llength [$block getInsts]]}] cells removed for [llength $taken] hold buffers"
+        }
     }
     foreach name $taken {
         if {[$block findInst $name] ne "NULL"} {
@@ -169,9 +183,7 @@ if {$step eq "SS"} {
     }
     puts "eco patch: [llength $taken] hold buffers taken off input port nets"
 }
-foreach port $ports {
-    set_dont_touch [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
-}
+eco_port_nets_dont_touch
 
 if {$step eq "SS"} {
     # 2. MEM_REQ REGISTERS LATER
@@ -268,7 +280,6 @@ if {$step eq "SS"} {
     # read 100.2 ps at mem_req_addr[17], over the 100 ps limit. A buffer
     # that drives an output port whose slew is within ECO_SLEW_MARGIN of
     # the limit gets one size larger.
-    set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     set slew_limit 100.0
     set upsized 0
     foreach port [all_outputs] {
@@ -281,13 +292,8 @@ if {$step eq "SS"} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
-                continue
-            }
-            set index [lsearch -exact $ladder $size]
-            if {$index >= 0 && $index < [llength $ladder] - 1} {
-                set master "[lindex $ladder [expr {$index + 1}]]$flavour"
-                $inst swapMaster [[ord::get_db] findMaster $master]
+            set master [eco_upsize $inst]
+            if {$master ne ""} {
                 puts [format "eco patch: %s made %s for %.1f ps at port %s" [$inst getName] $master $slew [get_full_name $port]]
                 incr upsized
             }
@@ -299,27 +305,8 @@ if {$step eq "SS"} {
     # SETUP AND DESIGN REPAIR, as in the ECO stage's slow session
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
-}
-if {$step eq "SS"} {
-    # Clock nets over 48 ps at a pin are named with their driver (the
-    # ECO stage's clock slew step makes only buffers larger).
-    foreach db_net [sta::find_all_clk_nets] {
-        set worst 0.0
-        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-        if {$worst > 48.0} {
-            foreach iterm [$db_net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    puts [format "eco patch: clock net %s at %.1f ps, driven by %s (%s)" [$db_net getName] $worst \
-                        [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
-                }
-            }
-        }
-    }
+    eco_port_skew
+    eco_clock_slew
 }
 eco_plain_estimates $pins_before $before
 eco_summary "$step before hold repair, plain estimates"

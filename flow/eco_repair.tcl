@@ -44,42 +44,11 @@ if {$role eq "slow"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
     eco_port_skew
-
-    # CLOCK SLEW
-    # Design repair leaves clock nets alone. A clock net with a pin over
-    # 48 ps on the extracted parasitics gets its driver one size larger.
-    set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    set upsized 0
-    foreach db_net [sta::find_all_clk_nets] {
-        set worst 0.0
-        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$db_net getName]]] {
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-        if {$worst <= 48.0} {
-            continue
-        }
-        foreach iterm [$db_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
-                continue
-            }
-            set index [lsearch -exact $ladder $size]
-            if {$index >= 0 && $index < [llength $ladder] - 1} {
-                $inst swapMaster [[ord::get_db] findMaster "[lindex $ladder [expr {$index + 1}]]$flavour"]
-                incr upsized
-            }
-        }
-    }
-    puts "eco: $corner: $upsized clock drivers made one size larger"
+    eco_clock_slew
 }
 eco_plain_estimates $pins_before $before
 eco_summary "$corner before hold repair, plain estimates"
+eco_port_nets_dont_touch
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZE NEW AND RESIZED CELLS
