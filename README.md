@@ -81,8 +81,13 @@ register, and cost the other paths about 30 ps; the registers' clock is
 66 ps earlier than the register that the port budget counts from. Timed
 without routing, moving the hold buffers onto that register's own branch
 gives -8.4 ps, and a later clock for the two `out_gate` gates as well
-gives +6.9 ps but opens -14.6 ps of SS hold on `mem_req_tag`. That ECO
-has not been built.
+gives +6.9 ps but opens -14.6 ps of SS hold on `mem_req_tag`. The ECO
+patch stage (below, under Sign-off) makes these repairs and mends the
+clk port register skew and the output slew at their causes, and the ECO
+stage's rounds no longer put hold buffers on input port nets (`555de49`).
+No run has yet taken the patch stage to its end, so no database, figure
+or sign-off of it exists: r28 is the last finished layout, and its
+figures stand in the table above and in `signoff/pending`.
 
 The RTL has changed since release 1.0 (`6d4b90c`):
 - the assembly buffer returns complete lines by rotating priority, so a
@@ -293,6 +298,37 @@ back. A fourth session routes the block in detail. `ECO_ROUNDS` (2) rounds
 run, each on the last one's routed database and each a stage with its own
 stamp (`eco-round1`, `eco-round2`), so that a run stopped after a round
 starts again from the next.
+
+The ECO patch stage (`make patch`, `flow/eco_patch.tcl`) runs between
+the ECO stage and the final stage, on the last round's database (the
+routed database with `ECO=0`); `ECO_PATCH=0` passes that database
+through. Its SS session, at SS aged under the slow role, first makes four
+repairs that the rounds do not: it takes the hold buffers off the net of
+each input port whose worst setup slack is negative, through the
+resizer's buffer removal, and sets every input port's net dont_touch, so
+that hold repair buffers the branch that misses; it puts a buffer
+(`BUFx6f`) after each clock gate of the tracker's `mem_req` output
+register, whose registers were clocked 66 ps before the register that
+the port budgets count from in r28; it gives a port register that is
+early by more than the limit less the skew margin and reaches over 100
+endpoints, such as the reset synchroniser's last stage, a clock buffer
+while its setup slack allows; and it makes each output buffer whose port
+is within the slew margin of 100 ps one size larger. It then runs the
+rounds' own repairs: design, setup, port register skew, clock drivers and
+hold at SS, and hold at FF fresh in the FF session. Every other cell
+keeps its place. The changed nets lose their wires and get new guides
+from the global router's incremental mode; a third session routes them
+in detail among the finished wires of every other net, and the stage
+fails if a net is left without a wire or the router leaves a violation.
+Fill and the flow's route reports follow.
+
+`make final` runs these stages in order, each with a stamp of its
+inputs' content: `longlife`, `synth`, `floorplan`, `place` (with
+`place-check`), `cts`, `grt`, `route`, `eco-round1` and `eco-round2`,
+`eco`, `patch` and `final`. From synthesis to the final database they
+take longer than one 8 h session (r28's stages before the patch stage
+took about 7 h 55 min), so a run that is stopped starts again from the
+first stage whose stamp is missing or whose inputs changed.
 
 Before hold repair, each repair session prints a line labelled "before
 hold repair, plain estimates". In the slow session that is what it says:
