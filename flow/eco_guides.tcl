@@ -43,40 +43,6 @@ foreach corner {SS FF} {
 # cost 18 ps. Nets that repair made, nets with a pin outside their old
 # guides, and wire-bound nets whose loads miss the slew limit are routed
 # globally anew.
-proc eco_guides {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    return $guides
-}
-proc eco_guides_reach {net guides} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    foreach pin $pins {
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set inside 0
-        foreach entry $guides {
-            lassign [lindex $entry 2] x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} {
-            return 0
-        }
-    }
-    return 1
-}
 set eco_kept [dict create]
 set eco_kept_guides 0
 set eco_kept_changed 0

@@ -108,12 +108,6 @@ proc patch_clock_nets {inst} {
     }
 }
 
-# The global router reads the saved guides, with the route stage's layer
-# settings; the nets that the patch changes get new guides at the end.
-set ::env(GLOBAL_ROUTE_ARGS) ""
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(GATHER_ROOT)/flow/route_pre.tcl
-global_route -start_incremental
 
 # 1. INPUT PORT NETS
 set ports {}
@@ -122,9 +116,9 @@ foreach port [all_inputs] {
         lappend ports $port
     }
 }
-# A port keeps its hold buffers where its paths meet setup: on the
-# mem_rsp_data ports, whose input buffer feeds one register, the buffer
-# delays that one path alone (9.4 and 9.7 ps of setup in r28).
+# A port keeps its hold buffers where its paths meet setup, or where it
+# reaches one endpoint: there, as on the mem_rsp_data ports, the buffer
+# delays that one path alone.
 proc patch_port_value {port property} {
     set value [get_property $port $property]
     if {$value eq ""} {
@@ -148,6 +142,10 @@ if {$step eq "SS"} {
         }
         set slack [patch_port_value $port slack_max]
         if {$slack >= 0.0} {
+            continue
+        }
+        set reach [llength [get_fanout -from $port -flat -endpoints_only]]
+        if {$reach < 2} {
             continue
         }
         foreach name $holds {
@@ -184,6 +182,16 @@ if {$step eq "SS"} {
     puts "eco patch: [llength $taken] hold buffers taken off input port nets"
 }
 eco_port_nets_dont_touch
+
+# The global router reads the saved guides, with the route stage's layer
+# settings; the nets that the patch changes from here get new guides at
+# the end. The hold buffers come off before: the resizer's buffer removal
+# under the router's incremental mode stopped on guides read from the
+# database (GRT-0703, trial on this run's clock tree database).
+set ::env(GLOBAL_ROUTE_ARGS) ""
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(GATHER_ROOT)/flow/route_pre.tcl
+global_route -start_incremental
 
 if {$step eq "SS"} {
     # 2. MEM_REQ REGISTERS LATER
@@ -372,6 +380,21 @@ foreach name [dict keys $nets] {
 }
 if {[llength $guideless] > 0} {
     utl::error FLW 144 "eco patch: [llength $guideless] changed nets have no guides: [lrange $guideless 0 9]"
+}
+# Each pin of a changed net lies in one of its guide boxes. The nets that
+# the hold buffers' removal joined keep the guides of the port's net alone
+# (the router's incremental mode does not route them again), so such a
+# net stops the stage here rather than in the detailed router.
+set outside {}
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set guides [eco_guides $net]
+    if {[llength $guides] > 0 && ![eco_guides_reach $net $guides]} {
+        lappend outside $name
+    }
+}
+if {[llength $outside] > 0} {
+    utl::error FLW 149 "eco patch: [llength $outside] changed nets have a pin outside their guides: [lrange $outside 0 9]"
 }
 puts "eco patch: $step: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
 eco_summary "$step after the patch"
