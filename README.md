@@ -202,6 +202,12 @@ Open:
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
 Weaknesses found so far and not yet covered by a test:
+- the patch stage's first repair cannot yet serve a port whose hold
+  buffer it removes: the net that the removal joins keeps the port net's
+  guides, which do not reach the input buffer, and the stage then stops
+  with `FLW 149` (trials in `runs/r31_patch.rst`). The removal under the
+  global router's incremental mode stopped with `GRT-0703`, and by hand
+  with `EST-0104`;
 - four mutants survive because the ports cannot show them: extra reads
   of a tracker record macro and of the descriptor SRAM (chip enable held
   high) whose data is never used, a change to the index unit's round
@@ -304,9 +310,10 @@ the ECO stage and the final stage, on the last round's database (the
 routed database with `ECO=0`); `ECO_PATCH=0` passes that database
 through. Its SS session, at SS aged under the slow role, first makes four
 repairs that the rounds do not: it takes the hold buffers off the net of
-each input port whose worst setup slack is negative, through the
-resizer's buffer removal, and sets every input port's net dont_touch, so
-that hold repair buffers the branch that misses; it puts a buffer
+each input port that reaches more than one endpoint and whose worst
+setup slack is negative, through the resizer's buffer removal, and sets
+every input port's net dont_touch, so that hold repair buffers the
+branch that misses; it puts a buffer
 (`BUFx6f`) after each clock gate of the tracker's `mem_req` output
 register, whose registers were clocked 66 ps before the register that
 the port budgets count from in r28; it gives a port register that is
