@@ -38,6 +38,7 @@ r24   c6b61d0   3          trunk ECO   +7.4         0.0       +3.4      --    40
 r25   cd7baf7   3          ECO trial   --           --        --        --    0 router      17,053
 r27   29aea5e   3          global rt.  -94.6        -0.6      -20.3     0     --            --
 r28   7896025   3          sign-off    -46.2        -1.9      +4.8      0     0             17,135
+r31   6b8ea0a   3          ECO patch   -49.5        -1.8      +3.3      0     0 router      --
 ====  ========  =========  ==========  ===========  ========  ========  ====  ============  ===========
 
 r05's slack is sign-off's, on extracted parasitics, without hold repair.
@@ -139,3 +140,9 @@ enable fix) and ``make signoff CHECK_VARIANT=base`` on its final
 database; its row is sign-off's (SIGNOFF FAIL: slack, clocks,
 electrical and faults). At the global-route stage after repair it had
 -39.1 ps, TNS -6.9 ns, hold -21.2 ps (``r28_gate_enable.rst``).
+
+r31 is ``make route`` from synthesis (r28's stages again, to the digit)
+and ``make final ECO=0``, whose ECO patch stage stopped before its route
+(``FLW 149``); its row is the patch's SS repair view after setup and
+hold repair, with scaled estimates for the nets that it changed
+(``r31_patch.rst``).

@@ -63,3 +63,57 @@ in place of the extraction (4 threads, beside the global-route stage):
   again. The patch stage now stops (``FLW 149``) where a changed net has
   a pin outside its guides, so rule 1 cannot yet serve a port whose
   buffer it removes. On this database it has no such port.
+
+The patch stage
+---------------
+
+``make final ECO=0`` on ``6b8ea0a`` (19:47): the ECO stage passed the
+routed database through (its fill and route reports), and the patch
+stage's SS session ran on it, at SS aged with the stage's extraction.
+It stopped after 12 min 40 s, before it wrote its database:
+
+=============================================  ==========================
+step                                           figure
+=============================================  ==========================
+before the patch                               setup -43.1 ps, TNS
+                                               -9.1 ns, hold -13.6 ps,
+                                               21 slew pins
+rule 1, hold buffers off input port nets       0 (no port qualified)
+rule 2, buffer after the ``out_gate`` gates    2 (``BUFx6f``)
+rule 3, early port register of wide reach      ``u_clk_reset_sync/
+                                               stage_last`` at 44.7 ps
+                                               before the mean (371.2
+                                               ps) keeps its clock: its
+                                               setup is -15.5 ps
+rule 4, output buffers                         0 within the margin
+after the patch's own edits                    setup -43.1 ps, TNS
+                                               -8.8 ns, hold -13.6 ps
+design repair                                  29 buffers, 4 resized
+setup repair (1.3 times the wire estimates     -49.5 ps at ``u_tracker/
+of changed nets)                               mem_req_addr[14]``, TNS
+                                               -1.8 ns, 44 endpoints;
+                                               60 buffers, 432 resized
+port register skew                             0 early; 28-odd
+                                               ``fab_rsp_data``
+                                               registers 40.7 to
+                                               42.9 ps late, not mended
+clock slew                                     2 drivers one size
+                                               larger; 2 clock gates'
+                                               nets (50.1, 51.8 ps)
+                                               have no larger size
+hold repair (plain estimates)                  30 endpoints, 36
+                                               buffers, +3.3 ps
+route preparation                              ``FLW 149``: 329 changed
+                                               nets have a pin outside
+                                               their guides
+=============================================  ==========================
+
+So the global router's incremental mode did not give new guides to the
+nets that repair changed, moved or resized, which the detailed route of
+the changed nets needs; the check stopped the stage before the router.
+The setup figure is the repair view's, on scaled estimates (in r28 the
+same view read -40.7 ps where the extraction read -8.8 ps), so the
+patch's effect on setup after routing is unknown.
+
+``make final`` (two ECO rounds, then the patch) was started on the same
+database at 20:07, for its first round's stamp.

@@ -87,7 +87,12 @@ clk port register skew and the output slew at their causes, and the ECO
 stage's rounds no longer put hold buffers on input port nets (`555de49`).
 No run has yet taken the patch stage to its end, so no database, figure
 or sign-off of it exists: r28 is the last finished layout, and its
-figures stand in the table above and in `signoff/pending`.
+figures stand in the table above and in `signoff/pending`. In r31
+(`runs/r31_patch.rst`), on the routed database with `ECO=0`, the
+patch's SS session stopped before the route with `FLW 149`: the global
+router's incremental mode left 329 changed nets with a pin outside their
+guides. Its setup repair had ended at -49.5 ps on the `mem_req_ready`
+paths, in the repair view's scaled estimates.
 
 The RTL has changed since release 1.0 (`6d4b90c`):
 - the assembly buffer returns complete lines by rotating priority, so a
