@@ -164,16 +164,16 @@ eco: route
 # buffers off the nets of input ports that miss setup, a buffer after the
 # mem_req registers' clock gates, a clock buffer for an early port register
 # of wide reach, and larger output buffers near the slew limit), the
-# ECO stage's setup and hold repair after them at SS and FF, and a detailed
-# route of the changed nets among the finished routes of all others
-# (flow/eco_patch.tcl). It starts from the ECO stage's last round, so that
+# ECO stage's setup and hold repair after them at SS and FF, and, as in a
+# round, new guides for the nets that they changed (flow/eco_guides.tcl)
+# and a detailed route of the whole block (flow/eco_patch.tcl). It starts from the ECO stage's last round, so that
 # it runs again from there when its inputs change. ECO_PATCH=0 passes that
 # database on unchanged.
 ECO_PATCH ?= 1
 PATCH_WORK := $(ABS_BUILD)/patch
 PATCH_INPUT := $(ECO_LAST)
 PATCH_ENV := $(ECO_ENV) ECO_WORK=$(PATCH_WORK) ECO_PATCH_GATE_BUFFER=BUFx6f_ASAP7_75t_L
-PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco.tcl flow/route_pre.tcl constraints/func.sdc
+PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco.tcl flow/eco_guides.tcl flow/route_pre.tcl flow/route_trunk_guides.tcl constraints/func.sdc
 # A step: its name, corner, role, input, output and threads.
 PATCH_STEP = $(PATCH_ENV) ECO_PATCH_STEP=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
 	openroad -no_init -threads $(6) -exit -log $(PATCH_WORK)/$(1).log flow/eco_patch.tcl
@@ -187,7 +187,9 @@ patch: eco
 		    if [ $(ECO_PATCH) = 1 ]; then \
 		    $(call PATCH_STEP,SS,SS,slow,$(PATCH_INPUT),$(PATCH_WORK)/SS.odb,$(STAGE_CORES)) && \
 		    $(call PATCH_STEP,FF,FF,fast,$(PATCH_WORK)/SS.odb,$(PATCH_WORK)/FF.odb,$(STAGE_CORES)) && \
-		    $(call PATCH_STEP,route,SS,slow,$(PATCH_WORK)/FF.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_CORES)); \
+		    $(PATCH_ENV) ECO_INPUT=$(PATCH_WORK)/FF.odb ECO_OUTPUT=$(PATCH_WORK)/guided.odb \
+			openroad -no_init -threads $(STAGE_CORES) -exit -log $(PATCH_WORK)/guides.log flow/eco_guides.tcl && \
+		    $(call PATCH_STEP,route,SS,slow,$(PATCH_WORK)/guided.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_CORES)); \
 		    else cp $(PATCH_INPUT) $(RESULTS)/5_2_route.odb; fi && \
 		    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 

@@ -1,10 +1,11 @@
 # ECO PATCH ON THE ECO STAGE'S DATABASE
 # Four repairs that the ECO stage's rounds do not make, then the rounds'
 # own repairs (design, setup, port register skew and clock slew at SS,
-# hold at SS and FF), in one session a corner (ECO_PATCH_STEP SS or FF), and a detailed route of the changed nets among the finished routes
-# of all others (ECO_PATCH_STEP route). Every cell that the patch does not
-# add, resize or move keeps its place, and every net whose pins it does not
-# change keeps its wire.
+# hold at SS and FF), in one session a corner (ECO_PATCH_STEP SS or FF),
+# and a detailed route of the block on guides that the rounds' guides
+# session gives (ECO_PATCH_STEP route). Every cell that the patch does not
+# add, resize or move keeps its place, and every net whose pins it does
+# not change keeps its guides.
 #
 # 1. No hold buffer on an input port's net. The port's net drives only the
 #    port's input buffer, so a hold buffer there delays every path from the
@@ -38,10 +39,11 @@ set step $::env(ECO_PATCH_STEP)
 set work $::env(ECO_WORK)
 
 # DETAILED ROUTE
-# In trial p1 (r28's ECO database) the global router's incremental mode
-# read the saved guides and routed a new buffer's nets in 17 s; the
-# detailed router keeps every finished wire and routes the nets without
-# one, as in the trunk ECO's repair passes.
+# The guides session (flow/eco_guides.tcl) removes every wire, as in the
+# ECO stage's rounds, and the router routes the block again on the guides.
+# In r31 the global router's incremental mode left 329 nets that repair
+# changed with a pin outside their guides, so the changed nets alone could
+# not be routed among the finished wires of the others.
 if {$step eq "route"} {
     read_db $::env(ECO_INPUT)
     set report $work/patch_route_drc.rpt
@@ -183,15 +185,6 @@ if {$step eq "SS"} {
 }
 eco_port_nets_dont_touch
 
-# The global router reads the saved guides, with the route stage's layer
-# settings; the nets that the patch changes from here get new guides at
-# the end. The hold buffers come off before: the resizer's buffer removal
-# under the router's incremental mode stopped on guides read from the
-# database (GRT-0703, trial on this run's clock tree database).
-set ::env(GLOBAL_ROUTE_ARGS) ""
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(GATHER_ROOT)/flow/route_pre.tcl
-global_route -start_incremental
 
 if {$step eq "SS"} {
     # 2. MEM_REQ REGISTERS LATER
@@ -341,8 +334,7 @@ foreach inst $locked {
 check_placement
 
 # NETS TO ROUTE AGAIN: each net whose pins changed, and each net of a cell
-# that the patch added, resized or moved. Their wires go; the global router
-# gives them new guides.
+# that the patch added, resized or moved. Their wires go now.
 set nets [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -367,35 +359,14 @@ foreach name [dict keys $nets] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-foreach net $::route_gated_nets {
-    $net setSigType CLOCK
-}
-set guideless {}
-foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        lappend guideless $name
-    }
-}
-if {[llength $guideless] > 0} {
-    utl::error FLW 144 "eco patch: [llength $guideless] changed nets have no guides: [lrange $guideless 0 9]"
-}
-# Each pin of a changed net lies in one of its guide boxes. The nets that
-# the hold buffers' removal joined keep the guides of the port's net alone
-# (the router's incremental mode does not route them again), so such a
-# net stops the stage here rather than in the detailed router.
-set outside {}
-foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set guides [eco_guides $net]
-    if {[llength $guides] > 0 && ![eco_guides_reach $net $guides]} {
-        lappend outside $name
-    }
-}
-if {[llength $outside] > 0} {
-    utl::error FLW 149 "eco patch: [llength $outside] changed nets have a pin outside their guides: [lrange $outside 0 9]"
-}
+# The guides session (flow/eco_guides.tcl, as in the ECO stage's rounds)
+# reads these lists: the changed nets whose old guides do not reach their
+# pins take new ones, every other net its own. The patch names no net for
+# new guides by its slew alone.
+set out [open $work/eco_${step}_nets.txt w]
+puts $out [join [dict keys $nets] \n]
+close $out
+close [open $work/eco_${step}_new_guides.txt w]
 puts "eco patch: $step: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
 eco_summary "$step after the patch"
 write_db $::env(ECO_OUTPUT)

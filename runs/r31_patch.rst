@@ -117,3 +117,15 @@ patch's effect on setup after routing is unknown.
 
 ``make final`` (two ECO rounds, then the patch) was started on the same
 database at 20:07, for its first round's stamp.
+
+After this stop the patch stage takes, as each ECO round does, the guides
+session (``flow/eco_guides.tcl``: every wire removed, new guides for the
+changed nets whose old guides do not reach their pins, the old guides
+for every other net) and a detailed route of the whole block, in place of
+the incremental global route and the route of the changed nets alone.
+
+With that change, the patch's SS session on the routed database (a
+trial at 4 threads, ``ECO_WORK`` of its own) ended and wrote its
+database and net lists in 14 min: 489 cells added or changed, 1,014 nets
+to route again; setup -49.5 ps, TNS -1.8 ns, hold +3.3 ps, 4 slew pins
+in the repair view. Its FF, guides and route sessions were not run.

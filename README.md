@@ -92,7 +92,9 @@ figures stand in the table above and in `signoff/pending`. In r31
 patch's SS session stopped before the route with `FLW 149`: the global
 router's incremental mode left 329 changed nets with a pin outside their
 guides. Its setup repair had ended at -49.5 ps on the `mem_req_ready`
-paths, in the repair view's scaled estimates.
+paths, in the repair view's scaled estimates. The patch now takes the
+rounds' guides session and a route of the whole block instead, which no
+run has yet reached.
 
 The RTL has changed since release 1.0 (`6d4b90c`):
 - the assembly buffer returns complete lines by rotating priority, so a
@@ -207,12 +209,6 @@ Open:
   `LANES`; the index unit, crossbar and coalescer hold 60% of the cells.
 
 Weaknesses found so far and not yet covered by a test:
-- the patch stage's first repair cannot yet serve a port whose hold
-  buffer it removes: the net that the removal joins keeps the port net's
-  guides, which do not reach the input buffer, and the stage then stops
-  with `FLW 149` (trials in `runs/r31_patch.rst`). The removal under the
-  global router's incremental mode stopped with `GRT-0703`, and by hand
-  with `EST-0104`;
 - four mutants survive because the ports cannot show them: extra reads
   of a tracker record macro and of the descriptor SRAM (chip enable held
   high) whose data is never used, a change to the index unit's round
@@ -328,11 +324,11 @@ while its setup slack allows; and it makes each output buffer whose port
 is within the slew margin of 100 ps one size larger. It then runs the
 rounds' own repairs: design, setup, port register skew, clock drivers and
 hold at SS, and hold at FF fresh in the FF session. Every other cell
-keeps its place. The changed nets lose their wires and get new guides
-from the global router's incremental mode; a third session routes them
-in detail among the finished wires of every other net, and the stage
-fails if a net is left without a wire or the router leaves a violation.
-Fill and the flow's route reports follow.
+keeps its place. Then, as in a round, the guides session removes every
+wire and gives new guides to the changed nets whose old guides do not
+reach their pins, and a fourth session routes the block in detail; the
+stage fails if a net is left without a wire or the router leaves a
+violation. Fill and the flow's route reports follow.
 
 `make final` runs these stages in order, each with a stamp of its
 inputs' content: `longlife`, `synth`, `floorplan`, `place` (with
