@@ -129,3 +129,35 @@ trial at 4 threads, ``ECO_WORK`` of its own) ended and wrote its
 database and net lists in 14 min: 489 cells added or changed, 1,014 nets
 to route again; setup -49.5 ps, TNS -1.8 ns, hold +3.3 ps, 4 slew pins
 in the repair view. Its FF, guides and route sessions were not run.
+
+ECO stage, first round
+----------------------
+
+``make final`` in the run's clone at ``6b8ea0a`` (20:07), with every
+stage to detailed routing kept by its stamp. Its first round (stamp
+``eco-round1``) ended at 22:09, in 2 h 4 min:
+
+=====================================  ===========================
+figure                                 round 1
+=====================================  ===========================
+SS extracted, before repair            setup -43.1 ps, TNS -9.1 ns,
+                                       hold -13.6 ps
+SS after repair (scaled estimates)     setup -40.7 ps, TNS -1.6 ns,
+                                       hold +3.3 ps
+FF after repair                        hold +4.3 ps
+cells added or changed (SS, FF)        479, 16
+nets rerouted                          1,013 (509 on new guides)
+reroute                                1 h 28 min, 38.5 GB at the
+                                       peak, 0 violations
+SS extracted, on the round's database  setup -20.4 ps, TNS -0.6 ns,
+(read at the second round's start)     hold -3.6 ps
+=====================================  ===========================
+
+The round's port skew step read ``u_clk_reset_sync/stage_last`` 44.6 ps
+early and left it alone by its rule (3,393 endpoints). Its repair view
+ended at -40.7 ps, as r28's first round did, where the patch's SS
+session with the buffer after the ``out_gate`` gates ended at -49.5 ps
+on the same database: in the repair view that buffer costs the
+``mem_req_ready`` paths about 9 ps instead of gaining them. The second
+round was started by the same command and was cut by the end of the
+session.

@@ -94,7 +94,10 @@ router's incremental mode left 329 changed nets with a pin outside their
 guides. Its setup repair had ended at -49.5 ps on the `mem_req_ready`
 paths, in the repair view's scaled estimates. The patch now takes the
 rounds' guides session and a route of the whole block instead, which no
-run has yet reached.
+run has yet reached. On the same routed database the ECO stage's first
+round reached -40.7 ps in that view and -20.4 ps extracted after its
+reroute, so the buffer after the `out_gate` gates cost those paths about
+9 ps in the repair view.
 
 The RTL has changed since release 1.0 (`6d4b90c`):
 - the assembly buffer returns complete lines by rotating priority, so a
